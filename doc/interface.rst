@@ -1,0 +1,410 @@
+Pennon-HDR interface
+====================
+
+This page gives what is seen at the ports and in the registers of
+``pennon_hdr``, fully enough to verify the block from. The arithmetic behind
+the pixel values is in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 115 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, 57.5 MHz, rising edges on every second ``pix_clk`` rising edge
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``pix_clk`` domain, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - ``pix_clk``
+     - raw sample in bits 11:0, bits 15:12 are ignored
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - ``pix_clk``
+     - bit 0 start of frame, bit 1 exposure (1 = short)
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``pix_clk``
+     - last beat of a row
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``pix_clk``
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``pix_clk``
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - ``pix_clk``
+     - luma 47:28 (unsigned 17.3), chroma 1 27:14 and chroma 2 13:0 (signed, units of 8)
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``pix_clk``
+     - first pixel of a frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``pix_clk``
+     - last pixel of a row
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``pix_clk``
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``pix_clk``
+     - a beat presented while it is low is dropped
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
+     - both
+     -
+     - ``cfg_clk``
+     - AXI4-Lite slave, 8-bit ``awaddr`` and ``araddr``, 32-bit data, 4-bit ``wstrb``, no prot signals
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan mode: resets bypass their synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, defined only in scan mode
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay
+     - edge of the die
+   * - ``s_axis_*`` inputs
+     - ``pix_clk``
+     - 3.5 ns (the receiver abuts)
+     - west, below the row buffers
+   * - ``s_axis_tready``
+     - ``pix_clk``
+     - 4.35 ns
+     - west
+   * - ``m_axis_*``
+     - ``pix_clk``
+     - 4.35 ns both ways (the tone mapper is across a channel)
+     - east, beside the alignment channel
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 7.8 ns both ways
+     - south, west half
+   * - ``scan_*``
+     - both, 25 MHz
+     - 10 ns both ways in shift
+     - south, beside the clocks
+   * - clocks and resets
+     -
+     -
+     - southwest corner
+
+Sensor stream
+-------------
+
+Rows arrive long, short, long, short, with the start of frame on the first
+beat of the first long row and ``tlast`` on the last beat of every row. The
+sensor is never stalled in normal operation: ``s_axis_tready`` is high except
+in reset, in the eight cycles after the end of every row and while a row that
+ended early is padded. A beat is accepted in a cycle where ``s_axis_tvalid``
+and ``s_axis_tready`` are both high. The minimum horizontal blanking is eight
+cycles, the minimum vertical blanking ``4W + 88`` cycles, and frame state,
+errors and padding are defined in :doc:`specification`.
+
+Pixel stream
+------------
+
+A frame gives ``H x W`` beats, one per pixel, in raster order. Output row
+``y`` leaves while short row ``y + 2`` streams in, and rows ``H-2`` and
+``H-1`` during the end-of-frame replay. The two beats of pixel pair ``p``
+leave ``L`` and ``L + 1`` cycles after the column tick that completes the
+window of pixel ``2p + 1``, where ``L`` is fixed for the design (see
+:doc:`integration`), so a short row without gaps gives an output row of ``W``
+beats in ``W`` consecutive cycles.
+
+``m_axis_tvalid`` is high for one cycle per beat, whatever ``m_axis_tready``
+does. A beat presented while ``m_axis_tready`` is low is dropped and sets
+``REFUSED``. While ``m_axis_tvalid`` is low, ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` are 0.
+
+Configuration slave
+-------------------
+
+The write address and write data channels are independent. ``awready`` is
+high while no write address is held and no write response is waiting, and
+``wready`` likewise for write data. The write takes place on the
+``cfg_clk`` edge that completes the later of the two handshakes, and
+``bvalid`` rises after that edge and stays high until ``bready``. ``arready``
+is high while no read response is waiting. The read samples the registers on
+the edge of its address handshake, and ``rvalid`` rises after that edge and
+stays high until ``rready``. Byte lanes whose ``wstrb`` bit is 0 are not
+written. Address bits 1:0 are ignored.
+
+While ``bvalid`` is low, ``bresp`` is 0, and while ``rvalid`` is low,
+``rdata`` and ``rresp`` are 0. Responses are ``OKAY`` (0) or ``SLVERR`` (2).
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - field
+     - bits
+     - access
+     - reset
+   * - 0x00
+     - ``CONTROL``
+     - ``UPDATE``: load the shadows at the next start of frame that finds the block idle
+     - 0
+     - write 1 to set, read
+     - 0
+   * - 0x04
+     - ``STATUS``
+     - sticky ``ORDER``, ``LENGTH``, ``EXTRA``, ``EARLY_SOF``, ``REPLAY_SOF``, ``REFUSED``, ``NOCONFIG``
+     - 0 to 6
+     - read, write 1 to clear
+     - 0
+   * - 0x04
+     - ``STATUS``
+     - ``CONFIGURED``: the shadows were loaded since ``pix_rst_n``
+     - 8
+     - read
+     - 0
+   * - 0x04
+     - ``STATUS``
+     - ``FRAME_OPEN``: frame state is ``ROWS`` or ``REPLAY``
+     - 9
+     - read
+     - 0
+   * - 0x08
+     - ``FRAME_SIZE``
+     - ``WIDTH4`` = W / 4, 2 to 320
+     - 8:0
+     - read, write
+     - 320
+   * - 0x08
+     - ``FRAME_SIZE``
+     - ``HEIGHT``, 4 to 2047
+     - 26:16
+     - read, write
+     - 960
+   * - 0x0C
+     - ``LEVELS``
+     - ``BLACK``
+     - 11:0
+     - read, write
+     - 64
+   * - 0x0C
+     - ``LEVELS``
+     - ``CLIP``
+     - 27:16
+     - read, write
+     - 4095
+   * - 0x10
+     - ``RATIO``
+     - exposure ratio, unsigned 5.6
+     - 10:0
+     - read, write
+     - 1024 (16.0)
+   * - 0x14
+     - ``ALIAS``
+     - ``SHIFT_A``, ``SHIFT_B``, ``GAIN_SHIFT``, ``DIR_SHIFT``
+     - 3:0, 7:4, 11:8, 15:12
+     - read, write
+     - 2, 4, 4, 6
+   * - 0x18
+     - ``ALIAS_THRESHOLD``
+     - threshold on ``sh + sv``
+     - 14:0
+     - read, write
+     - 256
+   * - 0x1C
+     - ``KNEE``
+     - ``KNEE``, ``KNEE_SHIFT``
+     - 11:0, 19:16
+     - read, write
+     - 3584, 3
+   * - 0x20
+     - ``MOTION``
+     - ``MOTION_THRESHOLD``
+     - 16:0
+     - read, write
+     - 512
+   * - 0x24
+     - ``INFO``
+     - ``FILTERS``
+     - 3:0
+     - read
+     - the build's ``FILTERS``
+   * - 0x40 + 16k + 4m
+     - ``COEFF[k]``
+     - coefficient ``4m + b`` of filter ``k`` in byte ``b`` (signed, 7 fractional bits); word ``m = 2`` holds only coefficient 8
+     - 
+     - read, write
+     - see below
+
+Bits not listed read as 0 and ignore writes. ``COEFF[k]`` exists for
+``k < FILTERS``. Reads of any other address return 0 with ``SLVERR``, and
+writes to them, or to ``INFO``, change nothing and answer ``SLVERR``.
+
+Coefficient ``j = 3i + jj`` of filter ``k`` is ``c_k[i][jj]``, the weight of
+the window samples at ``|dy| = i`` and ``|dx| = jj``. Reset values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - filter
+     - c0 to c8
+   * - 0
+     - 32, 16, 0, 16, 8, 0, 0, 0, 0
+   * - 1
+     - 40, 16, -4, 20, 8, -2, 0, 0, 0
+   * - 2
+     - 40, 20, 0, 16, 8, 0, -4, -2, 0
+   * - 3
+     - 20, 12, 3, 12, 8, 2, 3, 2, 0
+
+Writes that are refused
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* While ``UPDATE`` is set, a write to any register from 0x08 to 0x20 or to a
+  ``COEFF`` word is refused with ``SLVERR`` and changes nothing. Writes to
+  ``CONTROL`` and ``STATUS`` are always taken.
+* A write to ``FRAME_SIZE`` whose result, after byte strobes, has ``WIDTH4``
+  outside 2 to 320 or ``HEIGHT`` outside 4 to 2047 is refused with
+  ``SLVERR`` and changes nothing.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write and a read of one address on the same ``cfg_clk`` edge
+     - the read returns the value from before the write
+   * - a write of 1 to a ``STATUS`` bit in the ``pix_clk`` cycle where the hardware sets it
+     - the bit stays set
+   * - a write of 1 to ``UPDATE`` while it is set, or on the edge where the shadow load clears it
+     - no effect; the clear wins, and the configuration cannot have changed since ``UPDATE`` was set
+   * - a start of frame while ``UPDATE`` is set and the frame state is ``WAIT``
+     - the shadows load before that beat's sample is processed, and the whole frame uses them
+   * - a start of frame during the replay
+     - ``REPLAY_SOF``, the row and the rest of that frame are discarded, the replay finishes
+   * - a start of frame in ``ROWS``
+     - ``EARLY_SOF``, the open frame is abandoned, the new frame starts without loading the shadows
+   * - a write and a read of an alignment macro in one cycle
+     - cannot happen: the macros are written on long rows and read on short rows
+   * - a read and a write of one row-buffer macro for the same five columns
+     - the read of the oldest row's word comes first, on a different cycle
+   * - ``STATUS`` read on the edge where the hardware sets a bit
+     - the read returns the value from before that edge
+
+Shadow handshake
+~~~~~~~~~~~~~~~~
+
+``UPDATE`` is a ``cfg_clk`` register read directly by the ``pix_clk`` domain.
+When a start of frame loads the shadows, the ``pix_clk`` domain raises an
+acknowledge and holds it until it sees ``UPDATE`` low; ``cfg_clk`` clears
+``UPDATE`` on the first of its edges that sees the acknowledge. A ``STATUS``
+clear is a ``cfg_clk`` register that is high for one ``cfg_clk`` cycle, so
+the ``pix_clk`` domain sees it on two of its edges. Both crossings are
+levels or last two ``pix_clk`` cycles, as the divided clock needs.
+
+Resets
+------
+
+Each reset is synchronized in its own domain, both edges. Let edge ``a0`` be
+the first rising edge of the domain's clock that samples its reset low, and
+``e0`` the first one that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pix_rst_n``
+     - ``cfg_rst_n``
+   * - minimum length
+     - 4 ``pix_clk`` rising edges
+     - 4 ``cfg_clk`` rising edges (8 ``pix_clk`` cycles)
+   * - logic in reset
+     - from ``a1`` to ``e1``
+     - from ``a1`` to ``e1``
+   * - ports that fall after ``a1``
+     - ``s_axis_tready``, ``m_axis_tvalid``
+     - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
+   * - ports that rise after ``e2``
+     - ``s_axis_tready``
+     - ``awready``, ``wready``, ``arready``
+   * - first edge that can accept a transfer
+     - ``e3``
+     - ``e3``
+   * - state cleared
+     - frame state (``WAIT``, drop flag clear, not configured), pipeline, shadows to the registers' reset values, ``STATUS``, shadow acknowledge
+     - configuration registers to their reset values, ``UPDATE``, the slave's state and any transaction in progress
+   * - state kept
+     - configuration registers and ``UPDATE`` (``cfg_clk``), memory contents (not read again before rewritten)
+     - shadows, ``STATUS`` and the whole pixel path, which keeps running
+   * - after release
+     - frames are dropped (``NOCONFIG``) until a start of frame finds ``UPDATE`` set
+     - software writes the configuration and sets ``UPDATE``
+
+A reset of one domain alone changes the other domain's inputs only on a
+clock edge. ``cfg_rst_n`` also resets the SoC's AXI4-Lite master, so a
+transaction outstanding when it is asserted is abandoned on both sides.
+The raw resets reach only the synchronizers, except in scan mode, where
+``test_mode`` routes them straight to the logic.
