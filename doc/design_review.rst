@@ -1,0 +1,161 @@
+Plan review
+===========
+
+The plan was checked against the hand-off sheet by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second pass did the same on the arithmetic and the reset and
+configuration rules. Each fault below has a failing case, the fix that went
+into the specification, and the test or run that covers it. Test names are
+the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
+``scripts/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - ``cfg_rst_n`` asserted about 2 ns before the ``pix_clk`` edge that
+       loads the shadows. Configuration registers cleared at once change
+       inside the shadows' setup window, so some shadows take old values,
+       some the defaults, and some go metastable. ``pix_rst_n`` against a
+       ``STATUS`` clear crossing to ``cfg_clk`` is the same.
+     - Registers that cross to the other clock take their own domain's
+       synchronized reset as data, and the synchronizer clocks assertion
+       as well as release (see S3).
+     - bench ``reset_sweep`` (each reset asserted in every cycle of a shadow
+       load and of a status clear), ``crossings`` in sign-off
+   * - R2
+     - medium
+     - Short rows 0 and 1 cannot produce output, since their window needs
+       rows -4 to -1, yet the plan gave a beat per sample on every short
+       row. The beat count behind the throughput figure was wrong.
+     - Output row ``y`` leaves during short row ``y+2``, rows ``H-2`` and
+       ``H-1`` during the replay. A frame gives ``H x W`` beats.
+     - bench ``workload`` (beat count, ``FIGURE pixels_per_cycle``),
+       ``gatesim`` from random SRAM contents
+   * - R3
+     - medium
+     - A frame longer or shorter than ``HEIGHT``. With 720 set and 960 sent,
+       row 720 overwrote a row still in the window with no error. With 960
+       set and 720 sent, output rows 718 and 719 were never sent. A start
+       of frame during the replay loaded new shadows under it.
+     - Rows are counted against the height. A row beyond it is neither
+       stored nor output, early and replay starts of frame are errors with
+       stated outputs, and shadows load only at a start of frame in
+       ``WAIT``.
+     - bench ``errors`` and ``blanking``
+   * - R4
+     - medium
+     - ``cfg_rst_n`` alone after a read was accepted cleared ``rvalid``
+       while the master waited, so the master hung. ``pix_rst_n`` dropped
+       ``m_axis_tvalid`` at any time in the cycle, and a start of frame in
+       the first cycle after release was lost with its frame.
+     - Port valid and ready registers reset synchronously. ``cfg_rst_n``
+       also resets the SoC's master. The cycle at which each ready rises
+       is stated, and a frame started before ``s_axis_tready`` rises is
+       dropped.
+     - bench ``pix_reset``, ``cfg_reset``
+   * - R5
+     - medium
+     - SRAM input hold at the slow corner: ``A_DIN`` needs 1.06 to 1.08 ns
+       after the clock, while a scan flop and one delay cell give 0.90 ns
+       after the 5% early derate. At the fast corner 0.40 ns against 0.46 ns.
+       About 410 inputs would need two delay cells.
+     - Macro clock pins are tapped about 0.4 ns ahead of their registers.
+     - routed timing reports at slow and fast corners with the macro clock
+       arrivals (not yet run)
+   * - R6
+     - medium
+     - Cell count: 33,650 plus 4,000 at ``FILTERS = 3``, and about 1,270 tie
+       cells for the macros' constant inputs, put ``FILTERS = 3`` near 39,300
+       and ``FILTERS = 2`` near 33,800, both over 31,000.
+     - Tie cells shared, at most eight pins each. The first synthesis sets
+       ``FILTERS``.
+     - cell counts at synthesis and placement in ``runs/``
+   * - R7
+     - medium
+     - A 2,070 x 1,380 um core with a uniform 17.5 um margin gives a
+       2,105 x 1,415 um die, 1.488:1, which would be frozen at RTL freeze.
+     - Die and core areas are given explicitly, with margins that make the
+       die exactly 3:2.
+     - ``scripts/check_floorplan.py``
+   * - R8
+     - medium
+     - Sensor pins in the southern half of the west edge faced RB3 and
+       channel B, where pins can only be reached through the margin or the
+       full channel.
+     - Sensor pins below the row-buffer column.
+     - ``scripts/check_floorplan.py``
+   * - R9
+     - low
+     - The chroma alignment macro holds four pixels a word, not five, so a
+       row needs 320 words, and its words line up with the luma words only
+       every 20 pixels.
+     - Both alignment macros hold four pixels a word, with their own
+       counters.
+     - bench ``workload`` at the full 1280 width
+   * - S1
+     - high
+     - Demodulating by a carrier and averaging a pair within one row cannot
+       separate the two chroma. A flat red patch (R = 1000, G = B = 0) gave
+       500 and 0 on alternate rows for one chroma, where 250 is right on
+       every row, and a model written from the same plan agreed with it.
+     - Each pair's two residuals are solved for both chroma, with the sign
+       of the row: ``C1 = -R1`` or ``-R0``, ``C2 = rnd(s (R0 + R1), 1)``.
+     - bench ``colour`` (flat red patch), ``model/test_model.py``
+   * - S2
+     - high
+     - The merge weight came from long luma alone. A red signal lamp at
+       ratio 16 clips only in red in the long exposure, long luma is about
+       a quarter of full scale, and the clipped long exposure was used:
+       luma about 1,024 where 4,000 is right.
+     - Clipped raw samples are marked at ingress, any mark in the 5x5
+       window sets the pixel's clip flag, the flag is stored in the chroma
+       alignment word, and a set flag gives the short exposure full weight.
+     - bench ``colour`` (red lamp)
+   * - S3
+     - high
+     - A synchronizer that asserts at once feeds registers that take the
+       reset as data. ``pix_rst_n`` falling just before an edge reaches
+       their D inputs inside the setup window, and flops cleared upstream
+       change them too. ``s_axis_tready`` stays high until the next edge, so
+       a beat can be accepted by logic already in reset.
+     - Both edges of each reset are synchronized, every flop changes on its
+       own clock edge, ready and valid outputs are ANDed with the
+       synchronized reset, and clock gates are open during reset.
+     - bench ``pix_reset``, ``cfg_reset``, ``reset_sweep``; four-state
+       simulation ``scripts/fourstate.sh``
+   * - S4
+     - medium
+     - ``pix_rst_n`` pulsed alone while software had written five of a new
+       set of coefficients with ``UPDATE`` clear. The plan reloaded the
+       shadows from the registers, so every frame ran on a mixture of two
+       sets, with no error.
+     - A ``pix_clk`` reset returns the shadows to the reset values and
+       frames are dropped until a start of frame finds ``UPDATE`` set.
+       Configuration writes are refused while ``UPDATE`` is set.
+     - bench ``pix_reset`` (half-written set), ``registers``
+   * - S5
+     - medium
+     - The two beats of a chroma pair can only leave once the odd pixel's
+       window is complete. A latency fixed per pixel breaks when the
+       sensor pauses between the two pixels of a pair.
+     - The latency is fixed per pair, counted from the odd pixel's tick.
+     - bench ``random`` (gaps inside rows)
+   * - S6
+     - medium
+     - The window of the last two pixels of a row is complete only after
+       two more ticks, and the alignment macros' last long words are still
+       being written when the short row starts, if the sensor sends rows
+       back to back.
+     - Two flush ticks follow every row and ``s_axis_tready`` is low for
+       eight cycles after each row end, which is the minimum horizontal
+       blanking.
+     - bench ``blanking`` (exact minimum gaps)

@@ -1,0 +1,39 @@
+include = "signoff/pennon_hdr.limits.toml"
+design = "design.json"
+
+# cfg_clk is pix_clk divided by two in the clock generator, so their edges keep a fixed phase
+related_clocks = [["pix_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/pennon_hdr/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pennon_hdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pennon_hdr_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized on both edges by hdr_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan mode test_mode routes the raw resets past their synchronizers so that the tester controls reset directly"
