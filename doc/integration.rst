@@ -59,7 +59,8 @@ Output latency
 
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
 column tick that completes the window of the pair's odd pixel. ``L`` is
-fixed by the RTL and is measured by the bench's workload run.
+25 cycles in this RTL, counted from the cycle in which the completing beat
+is accepted (or from the flush tick), as every bench run measures it.
 
 Programming
 -----------

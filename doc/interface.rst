@@ -342,7 +342,7 @@ Requests that meet
    * - a write of 1 to ``UPDATE`` while it is set, or on the edge where the shadow load clears it
      - no effect; the clear wins, and the configuration cannot have changed since ``UPDATE`` was set
    * - a start of frame while ``UPDATE`` is set and the frame state is ``WAIT``
-     - the shadows load before that beat's sample is processed, and the whole frame uses them
+     - the shadows load on the edge that accepts the beat, from the registers as they stand in that cycle, and the whole frame uses them
    * - a start of frame during the replay
      - ``REPLAY_SOF``, the row and the rest of that frame are discarded, the replay finishes
    * - a start of frame in ``ROWS``
@@ -360,7 +360,12 @@ Shadow handshake
 ``UPDATE`` is a ``cfg_clk`` register read directly by the ``pix_clk`` domain.
 When a start of frame loads the shadows, the ``pix_clk`` domain raises an
 acknowledge and holds it until it sees ``UPDATE`` low; ``cfg_clk`` clears
-``UPDATE`` on the first of its edges that sees the acknowledge. A ``STATUS``
+``UPDATE`` on the first of its edges that sees the acknowledge. The shadows
+are copied on the same edge that decides the load, so ``UPDATE`` and the
+registers it guards are always seen together: a ``cfg_rst_n`` that clears
+them both can only make a start of frame find the old shadows or load the
+complete set written before the reset, never the reset values with a
+pending ``UPDATE``. A ``STATUS``
 clear is a ``cfg_clk`` register that is high for one ``cfg_clk`` cycle, so
 the ``pix_clk`` domain sees it on two of its edges. Both crossings are
 levels or last two ``pix_clk`` cycles, as the divided clock needs.
@@ -381,9 +386,13 @@ the first rising edge of the domain's clock that samples its reset low, and
    * - minimum length
      - 4 ``pix_clk`` rising edges
      - 4 ``cfg_clk`` rising edges (8 ``pix_clk`` cycles)
-   * - logic in reset
-     - from ``a1`` to ``e1``
-     - from ``a1`` to ``e1``
+   * - synchronized reset low
+     - after ``a1`` until after ``e1``
+     - after ``a1`` until after ``e1``
+   * - registers that take the reset as data cleared
+     - on ``a2``
+     - on ``a2`` (configuration registers, ``UPDATE`` and the slave's
+       valid and ready registers together)
    * - ports that fall after ``a1``
      - ``s_axis_tready``, ``m_axis_tvalid``
      - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``

@@ -209,7 +209,10 @@ set by the first shadow load after ``pix_rst_n`` and cleared by
 
 A frame that starts expects a long row. If the first row of a starting frame
 is short, ``ORDER`` is set too, the frame is dropped and the state stays or
-becomes ``WAIT`` with the drop flag set. A start of frame clears the drop
+becomes ``WAIT`` with the drop flag set. A start of frame in ``WAIT`` that
+finds ``UPDATE`` set loads the shadows even when its row is short and the
+frame is dropped. The exposure is not checked on a start of frame that sets
+``NOCONFIG`` or ``REPLAY_SOF``, so those set no ``ORDER``. A start of frame clears the drop
 flag when it starts a frame, and sets it when it drops one. A frame dropped
 for want of configuration sets the drop flag as well.
 

@@ -1,0 +1,87 @@
+# Pennon-HDR testbench
+
+The testbench `tb/pennon_hdr_tb.sv` drives `pennon_hdr` with default parameters and checks it
+against vectors that `model/gen_cases.py` writes into `tests/cases/<run>/` from the reference model
+in `model/`. The vectors are generated files and are regenerated, never edited:
+
+    python3 model/gen_cases.py
+    python3 -m pytest model/test_model.py
+
+`model/test_model.py` checks the model's arithmetic against hand-computed cases and fails when the
+files in `tests/cases/` differ from a fresh generation.
+
+## How a run works
+
+Each run is one `+test=NAME` plusarg and reads these files:
+
+| file | contents |
+|---|---|
+| `stim.hex` | sensor beats, each with its idle cycles (or earliest cycle) and the cycle in which the model accepts it |
+| `ready.hex` | every change of `s_axis_tready`, by cycle |
+| `cfg_f<F>.hex` | AXI4-Lite transfers and resets, each at its cycle, with the expected response and read data |
+| `out_f<F>.hex` | output beats in order, each with the column tick that completes its window |
+
+The bench first reads `INFO` on the first `cfg_clk` edge that can accept a transfer after reset, and
+then loads the files for that `FILTERS`, so a build with 2, 3 or 4 filters needs no change.
+
+The sensor side is an AXI4-Stream master that waits the given idle cycles after each accepted beat
+and then holds `tvalid` until the beat is taken. Because the model is exact on the input side, the
+bench checks `s_axis_tready` in every cycle and the acceptance cycle of every beat. The output
+latency `L` is not part of the vectors. The bench measures it on the first output beat and then
+requires every beat in cycle `tick + L` (or `tick + L + 1` for the odd pixel of a pair), so missing,
+extra, late and reordered beats all fail. Beats still in the pipeline when `pix_rst_n` acts are
+dropped from the expected list. In idle cycles the bench drives random `m_axis_tready`, and for
+chosen beats it drives it low.
+
+The AXI4-Lite master checks every response, and a model of the slave's handshake rules predicts
+`awready`, `wready`, `arready`, `bvalid` and `rvalid` on every `cfg_clk` edge, including the edges
+around each reset. On `cfg_rst_n` the master abandons its transfer. In every cycle the bench also
+requires `m_axis_tdata`, `m_axis_tuser` and `m_axis_tlast` to be 0 while `m_axis_tvalid` is low,
+`bresp` to be 0 while `bvalid` is low, and `rdata` and `rresp` to be 0 while `rvalid` is low.
+
+A run ends with `BENCH PASS` when every beat, transfer and output matched. The watchdog stops a run
+after 120,000 cycles.
+
+## Runs
+
+Cycles are `pix_clk` cycles of the whole run. Seconds are Verilator run time on the RTL, about
+0.6 s for all runs together.
+
+| run | what it checks | cycles | seconds |
+|---|---|---|---|
+| `workload` | two 1280 x 6 frames, gapless rows, 8-cycle row gaps and the minimum vertical blanking; prints `FIGURE pixels_per_cycle` | 41,655 | 0.22 |
+| `random_a`, `random_b` | random configurations, coefficients and images (ramps, noise, patches, edges, zone plates, a lamp) on frames of 8 to 64 by 4 to 9, random gaps inside and between rows, random `tuser[0]` after the first beat, refused beats | 13,955, 18,247 | 0.05, 0.07 |
+| `errors` | every row of the frame-state table: missing configuration, exposure order, short row (padding), long row, a last row that runs into the replay, rows beyond the height, early start of frame, start of frame during the replay, a short first row in `WAIT` and in `ROWS`, with `STATUS` read and cleared after each | 6,279 | 0.02 |
+| `update` | a new set written and `UPDATE` raised during a frame takes effect at the next one, writes refused while `UPDATE` is set, a second `UPDATE` write | 3,647 | 0.01 |
+| `regmap` | reset values, read and write of every register, byte strobes, address bits 1:0, `FRAME_SIZE` limits after strobes, unmapped addresses and `INFO`, skewed channels, slow `bready` and `rready`, a write and a read of one address on the same edge | 2,945 | 0.01 |
+| `refused` | beats refused by `m_axis_tready` are dropped and set `REFUSED`, the rest go on; a `STATUS` clear in the middle of a refused row leaves the bit set | 5,513 | 0.02 |
+| `pix_reset` | `pix_rst_n` in the middle of a frame, frames dropped until `UPDATE`, a start of frame taken on `e3`, a reset while a coefficient set is half written | 4,729 | 0.01 |
+| `cfg_reset` | `cfg_rst_n` with a write in progress while frames stream, a read on `e3`, registers back to reset values while the pixel path runs on | 4,099 | 0.02 |
+| `reset_sweep` | minimum resets alone and together from random traffic, `pix_rst_n` swept over a shadow load, `cfg_rst_n` swept so that the start of frame falls from `a1 - 4` to `a1 + 5`, both resets swept over a `STATUS` clear, each followed by an exact frame | 29,287 | 0.06 |
+| `blanking` | minimum horizontal and vertical blanking, one cycle less giving `REPLAY_SOF`, a flat red patch, chroma at both saturation limits, a red lamp clipping only in the long exposure at ratio 16 | 4,711 | 0.02 |
+
+In `reset_sweep` the frame whose start of frame meets a `cfg_rst_n` one or two cycles after `a1`
+may run on the old shadows or on the configuration written before the reset, so its beats are
+checked for count and timing only.
+
+## Building and running
+
+The bench is built from the project root as follows, and each run is started with its plusargs:
+
+    verilator --binary --timing -j 4 --top-module pennon_hdr_tb -Wno-fatal $(cat rtl/files.f) \
+        tb/tb_stream_source.sv tb/tb_stream_sink.sv tb/tb_axil_master.sv tb/pennon_hdr_tb.sv \
+        $FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v +define+FUNCTIONAL
+    obj_dir/Vpennon_hdr_tb +test=errors +period_ns=8.695
+
+`+verbose` prints every AXI4-Lite handshake and `+max_errors=N` raises the limit of 40 failures
+after which a run stops.
+
+## Four-state check
+
+`scripts/fourstate.sh` runs `tests/fourstate/pennon_hdr_fourstate_tb.sv` in Icarus with X initial
+state. Both resets are applied for their minimum length, and every control output is then required
+to be 0 or 1 in every cycle. The script exits non-zero on failure and takes an optional folder with a
+copy of the RTL.
