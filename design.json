@@ -53,19 +53,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random_a",
       "+test=random_b",
       "+test=errors",
-      "+test=blanking",
       "+test=update",
       "+test=regmap",
       "+test=refused",
       "+test=pix_reset",
       "+test=cfg_reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=blanking"
     ]
   },
   "spec": "doc/specification.rst",

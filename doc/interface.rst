@@ -337,8 +337,8 @@ Requests that meet
      - outcome
    * - a write and a read of one address on the same ``cfg_clk`` edge
      - the read returns the value from before the write
-   * - a write of 1 to a ``STATUS`` bit in the ``pix_clk`` cycle where the hardware sets it
-     - the bit stays set
+   * - a write of 1 to a ``STATUS`` bit and a hardware set of that bit
+     - the write clears the bit as it stood before the write's edge; a set on that edge or on either of the next two ``pix_clk`` edges survives
    * - a write of 1 to ``UPDATE`` while it is set, or on the edge where the shadow load clears it
      - no effect; the clear wins, and the configuration cannot have changed since ``UPDATE`` was set
    * - a start of frame while ``UPDATE`` is set and the frame state is ``WAIT``

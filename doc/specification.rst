@@ -66,7 +66,9 @@ Samples go through these units, west to east on the die.
      - AXI4-Lite registers on ``cfg_clk`` and their shadows on ``pix_clk``
 
 The parameter ``FILTERS`` (2, 3 or 4) sets the number of luma filters. It
-changes area only; throughput and latency do not depend on it.
+changes area only; throughput and latency do not depend on it. The first
+synthesis set it to 2, which lands nearest the planned 31,000 cells (see
+``runs/``).
 
 Frames and rows
 ---------------
@@ -422,10 +424,12 @@ The long row's results are written to two macros at addresses ``0`` to
 Unused bits are written as zero. A macro is written on long rows and read on
 short rows, so its one port is never asked for both in one cycle. The write
 of word ``k`` of long row ``r+1`` cannot overtake the read of word ``k`` for
-short row ``r``: both happen a fixed number of cycles after the tick of
-column ``4k+3`` of their row (plus at most two cycles for the read's
-prefetch), and long row ``r+1`` starts at least ``W + 8`` cycles after short
-row ``r`` does.
+short row ``r``. The write follows the long pixel ``4k+3`` and the read
+follows the short pixel ``4k``, each by a fixed number of cycles, with the
+short pixels held in a short delay line until their word arrives. Long row
+``r+1`` starts at least ``W + 8`` cycles after short row ``r`` does, and at
+the minimum eight-cycle gap the last long word of a row is written nine
+cycles before the first short word is read.
 
 Clocks and resets
 -----------------

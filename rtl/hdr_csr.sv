@@ -107,7 +107,6 @@ module hdr_csr #(
     endfunction
 
     // AXI4-Lite write channels
-
     logic        aw_held_q;
     logic [7:0]  aw_address_q;
     logic        w_held_q;
@@ -180,7 +179,6 @@ module hdr_csr #(
     end
 
     // configuration registers
-
     logic                  update_q;
     logic [8:0]            width4_q;
     logic [10:0]           height_q;
@@ -453,7 +451,6 @@ module hdr_csr #(
     end
 
     // AXI4-Lite read channel
-
     logic        arready_q;
     logic        rvalid_q;
     logic [31:0] rdata_q;
@@ -525,8 +522,6 @@ module hdr_csr #(
             end
         end
     end
-
-    // pixel domain
 
     // The acknowledge rises with the shadow load and falls once UPDATE is
     // seen low, so UPDATE cannot be set again while it is still high.

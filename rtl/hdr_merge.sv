@@ -1,8 +1,8 @@
 // HDR merge of the long and short exposure of one pixel.
 // Stage 1 scales the short values by the exposure ratio, stage 2 finds the short
-// weight w from the knee, the long clip flag and the motion test, stage 3 blends
-// each channel as 4096 L + w (S - 64 L), with the products in stage 3 and
-// the sums, rounding and saturation in stage 4.
+// weight w from the knee, the long clip flag and the motion test. Each channel
+// is then blended as 4096 L + w (S - 64 L), the products in stage 3 and the
+// sums with rounding and saturation in stage 4.
 module hdr_merge (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,15 +42,15 @@ module hdr_merge (
     // valid chain
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            scale_valid_q  <= 1'b0;
-            weight_valid_q <= 1'b0;
-            product_valid_q    <= 1'b0;
-            out_valid_q    <= 1'b0;
+            scale_valid_q   <= 1'b0;
+            weight_valid_q  <= 1'b0;
+            product_valid_q <= 1'b0;
+            out_valid_q     <= 1'b0;
         end else begin
-            scale_valid_q  <= mrg_valid;
-            weight_valid_q <= scale_valid_q;
-            product_valid_q    <= weight_valid_q;
-            out_valid_q    <= product_valid_q;
+            scale_valid_q   <= mrg_valid;
+            weight_valid_q  <= scale_valid_q;
+            product_valid_q <= weight_valid_q;
+            out_valid_q     <= product_valid_q;
         end
     end
 

@@ -1,6 +1,6 @@
 // Dual-exposure HDR merge and frequency-domain demosaic front end
 module pennon_hdr #(
-    parameter int FILTERS = 3
+    parameter int FILTERS = 2
 ) (
     input  logic        pix_clk,
     input  logic        cfg_clk,
