@@ -14,7 +14,7 @@ model:
 	$(PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # bench on the RTL, judged by the sign-off tool
 bench:

@@ -23,7 +23,7 @@ INFO_READ = 15
 FIRST_OP = 23
 
 KINDS = {"end": 0, "write": 1, "read": 2, "write_read": 3,
-         "pix_reset": 4, "cfg_reset": 5, "both_reset": 6}
+         "pix_reset": 4, "cfg_reset": 5, "both_reset": 6, "scan_reset": 7}
 
 DEFAULT = decode(reset_registers(4), 4)
 
@@ -61,7 +61,7 @@ def register_words(cfg):
 
 
 def op_length(op):
-    if op.kind in ("pix_reset", "both_reset", "cfg_reset"):
+    if op.kind in ("pix_reset", "scan_reset", "both_reset", "cfg_reset"):
         return 2
     return 2 * (3 + abs(op.skew) + op.delay) + 2
 
@@ -335,7 +335,19 @@ def run_errors(c):
     c.settle()
     c.check_status()
 
+    # short first row without configuration: NOCONFIG without ORDER
+    c.row(short_img[0], 1, sof=True, start=c.next_start())
+    c.row(long_img[1], 0)
+    c.settle()
+    c.check_status()
+
+    # short first row that finds UPDATE set: the shadows load, ORDER, and the next frame runs on them
     c.program(cfg)
+    c.row(short_img[0], 1, sof=True, start=c.next_start())
+    c.row(long_img[1], 0)
+    c.settle()
+    c.read(CONTROL)
+    c.check_status()
     small_frame(c, cfg)
     c.settle()
     c.check_status()
@@ -384,6 +396,13 @@ def run_errors(c):
     rows(0, height, start=c.now + 100)
     c.settle()
     c.check_status()
+
+    # a short row as the start of frame in the replay sets REPLAY_SOF alone
+    c.frame(long_img, short_img)
+    c.row(short_img[0], 1, sof=True, start=c.now + 60)
+    c.row(long_img[1], 0)
+    c.settle()
+    c.check_status()
     small_frame(c, cfg)
     c.settle()
     c.check_status()
@@ -402,6 +421,16 @@ def run_errors(c):
     c.settle()
     c.check_status()
     small_frame(c, cfg)
+    c.settle()
+
+    # a new set behind UPDATE is loaded by a short first row too, and the next frame runs on it
+    second = fields(width=width, height=height, black=200, ratio=300, knee=1500, alias_threshold=20)
+    c.program(second)
+    c.row(short_img[0], 1, sof=True, start=c.next_start())
+    c.settle()
+    c.read(CONTROL)
+    c.check_status()
+    small_frame(c, second)
     c.finish()
 
 
@@ -585,6 +614,29 @@ def run_pix_reset(c):
     small_frame(c, second, "zone")
     c.settle()
     c.check_status()
+
+    # reset in the replay's third row while output row H - 2 leaves: no replay tick may follow
+    small_frame(c, second, "noise")
+    end = c.m.replay_end - 4 * 32 - 88
+    c.op("pix_reset", at=end + 9 + 2 * 40 + 6, run=False, length=4)
+    c.settle()
+    c.check_status()
+    c.write(CONTROL, 1)
+    small_frame(c, second, "ramp")
+    c.settle()
+    c.check_status()
+
+    # pix_rst_n in scan mode, test_mode passing it straight to the logic, while a frame's beats leave
+    start = c.next_start()
+    long_img, short_img = exposures(c.rng, bayer_scene(c.rng, 32, 6, "patch"), second)
+    c.op("scan_reset", at=start + 4 * 80 + 40 + 15, run=False, length=4)
+    c.frame(long_img, short_img, start=start)
+    c.settle()
+    c.check_status()
+    c.write(CONTROL, 1)
+    small_frame(c, second, "edges")
+    c.settle()
+    c.check_status()
     c.finish()
 
 
@@ -661,8 +713,8 @@ def run_reset_sweep(c):
         c.settle()
         c.check_status()
 
-    # cfg_rst_n swept over a shadow load, the start of frame from a1 - 4 to a1 + 5; the frame in
-    # the race is checked for count only
+    # cfg_rst_n swept over a shadow load, the start of frame from a1 - 4 to a1 + 5: up to a2 it
+    # loads the set written before the reset, later it keeps the old shadows
     for distance in range(-4, 6):
         c.program(cfg_b)
         start = c.next_start(20)
@@ -731,6 +783,21 @@ def run_blanking(c):
     c.frame(long_img, short_img)
     c.settle()
 
+    # chroma 2 at both limits: zero coefficients leave the whole sample as residual
+    flat = fields(width=16, height=6, ratio=2047, coeff=[[0] * 9 for _ in range(4)])
+    c.program(flat)
+    c.frame([[4095] * 16 for _ in range(6)], [[4095] * 16 for _ in range(6)])
+    c.settle()
+
+    # A one-sample last word is read and rewritten on the same tick, and rows 4 and up then
+    # depend on the old row coming first, in every macro. Filter 0 takes the 5x5 binomial, so
+    # that rows y - 2 and y + 2 reach the luma in every build.
+    tall = fields(width=36, height=10, alias_threshold=3000,
+                  coeff=[RESET_COEFF[3], RESET_COEFF[2], RESET_COEFF[1], RESET_COEFF[0]])
+    c.program(tall)
+    small_frame(c, tall)
+    c.settle()
+
     # red lamp clipping in red only, ratio 16
     lamp = fields(width=32, height=6, motion_threshold=131071)
     c.program(lamp)
@@ -788,7 +855,6 @@ def out_records(case):
     for beat in sorted(case.m.outputs, key=lambda b: b.base):
         word = beat.data | (beat.last << 48) | (beat.user << 49)
         word |= (beat.base - beat.tick) << 61
-        word |= int(beat.dont_care) << 62
         word |= int(beat.refuse) << 63
         word |= beat.tick << 64
         records.append(word)
@@ -798,7 +864,7 @@ def out_records(case):
 def cfg_records(case):
     records = []
     for op in sorted(case.ops, key=lambda o: o.cycle):
-        length = op.length if op.kind in ("pix_reset", "cfg_reset", "both_reset") else 0
+        length = op.length if op.kind in ("pix_reset", "scan_reset", "cfg_reset", "both_reset") else 0
         data = length if length else op.data
         word = op.rdata & 0xFFFFFFFF
         word |= (data & 0xFFFFFFFF) << 32

@@ -122,7 +122,7 @@ class Beat:
 
 @dataclass
 class Op:
-    kind: str              # write, read, write_read, pix_reset, cfg_reset, both_reset, end
+    kind: str              # write, read, write_read, pix_reset, scan_reset, cfg_reset, both_reset, end
     cycle: int
     addr: int = 0
     data: int = 0
@@ -148,7 +148,6 @@ class OutBeat:
     user: int
     last: int
     refuse: bool = False
-    dont_care: bool = False
     frame: int = 0
 
 
@@ -160,7 +159,6 @@ class Frame:
     long_rows: dict = field(default_factory=dict)
     short_rows: dict = field(default_factory=dict)
     row: int = 0
-    dont_care: bool = False
 
 
 class Block:
@@ -176,7 +174,6 @@ class Block:
         self.regs = reset_registers(filters)
         self.update = 0
         self.update_settle = None
-        self.update_race = None
         self.beats = []
         self.next_beat = 0
         self.last_accept = 0
@@ -189,7 +186,7 @@ class Block:
         self.refuse_beats = set()
         self.pix_reset_a1 = None
         self.pix_reset_e2 = None
-        self.cfg_reset_a1 = None
+        self.cfg_reset_a2 = None
         self.cfg_idle = None
         self.pending_clear = {}
         self.pending_set = {}
@@ -204,7 +201,6 @@ class Block:
         self.drop = False
         self.configured = False
         self.shadow = decode(reset_registers(4), self.filters)
-        self.shadow_ambiguous = False
         self.status = 0
         self.frame = None
         self.row = None
@@ -315,7 +311,7 @@ class Block:
 
         if self.pix_reset_a1 == n:
             self.pix_reset_edge(n)
-        if self.cfg_reset_a1 == n:
+        if self.cfg_reset_a2 == n:
             self.cfg_reset_edge(n)
 
     # sensor beats
@@ -369,19 +365,12 @@ class Block:
                     raise Ambiguous(f"start of frame at {n} while UPDATE is unknown")
                 if self.update_written is not None and n - self.update_written < 8:
                     raise Ambiguous(f"start of frame at {n} just after UPDATE was set")
-                if self.update_race is not None and self.update_race[0] <= n <= self.update_race[1]:
-                    self.race_start(n, beat, regs_before)
-                    return
                 if update_before:
                     self.load_shadows(n, regs_before)
-                    if beat.short:
-                        raise Ambiguous(f"short first row at {n} on a shadow load")
                     self.start_frame(n, beat)
                 elif self.configured:
                     self.start_frame(n, beat)
                 else:
-                    if beat.short:
-                        raise Ambiguous(f"short first row at {n} of a frame without configuration")
                     self.set_status(n, NOCONFIG)
                     self.drop = True
                     self.row = discard
@@ -407,20 +396,8 @@ class Block:
                 self.set_status(n, EXTRA)
             self.row = discard
 
-    def race_start(self, n, beat, regs_before):
-        # a cfg_rst_n at the shadow load: either configuration may be taken
-        if not self.configured or beat.short:
-            raise Ambiguous(f"start of frame at {n} in a reset race without configuration")
-        loaded = decode(self.race_regs, self.filters)
-        if (loaded["width"], loaded["height"]) != (self.shadow["width"], self.shadow["height"]):
-            raise Ambiguous(f"start of frame at {n} in a reset race with another frame size")
-        self.shadow = loaded
-        self.shadow_ambiguous = True
-        self.start_frame(n, beat, ambiguous=True)
-
     def load_shadows(self, n, regs_before):
         self.shadow = decode(regs_before, self.filters)
-        self.shadow_ambiguous = False
         if not self.configured:
             self.note_change(n, CONFIGURED_BIT)
         self.configured = True
@@ -428,7 +405,7 @@ class Block:
         self.update_settle = n + ACK_WINDOW
         self.log.append((n, "shadow load"))
 
-    def start_frame(self, n, beat, ambiguous=False):
+    def start_frame(self, n, beat):
         if beat.short:
             self.set_status(n, ORDER)
             self.drop = True
@@ -438,14 +415,12 @@ class Block:
             self.frame = None
             self.row = {"discard": True}
             return
-        if self.shadow_ambiguous and not ambiguous:
-            raise Ambiguous(f"frame at {n} runs on shadows left by a reset race")
         if self.mode == WAIT:
             self.note_change(n, FRAME_OPEN_BIT)
         self.mode = ROWS
         self.drop = False
         self.frames += 1
-        self.frame = Frame(self.frames, dict(self.shadow), n, dont_care=ambiguous)
+        self.frame = Frame(self.frames, dict(self.shadow), n)
         self.expect_short = False
         self.row = self.new_row(beat)
         self.log.append((n, f"frame {self.frames} starts, {self.shadow['width']}x{self.shadow['height']}"))
@@ -488,10 +463,8 @@ class Block:
             refuse = (frame.number, y, x) in self.refuse_beats
             self.outputs.append(OutBeat(tick, tick + (x & 1), pack_beat(luma[x], c1[x], c2[x]),
                                         int(y == 0 and x == 0), int(x == width - 1),
-                                        refuse=refuse, dont_care=frame.dont_care, frame=frame.number))
+                                        refuse=refuse, frame=frame.number))
             if refuse:
-                if frame.dont_care:
-                    raise Ambiguous("refused beat in a frame with unpredicted data")
                 if tick <= self.cycle:
                     self.set_status(tick, REFUSED)
                 else:
@@ -522,9 +495,6 @@ class Block:
         self.log.append((n, "pix reset"))
 
     def cfg_reset_edge(self, n):
-        if self.update == 1:
-            self.update_race = (n + 1, n + 2)
-            self.race_regs = dict(self.regs)
         self.regs = reset_registers(self.filters)
         self.update = 0
         self.update_settle = None
@@ -532,17 +502,17 @@ class Block:
 
     # configuration ops
     def run_op(self, n, op, word_before, update_before):
-        if op.kind == "pix_reset" or op.kind == "both_reset":
+        if op.kind in ("pix_reset", "scan_reset", "both_reset"):
             self.pix_reset_a1 = n + 1
             self.pix_reset_e2 = n + op.length + 2
         if op.kind == "cfg_reset" or op.kind == "both_reset":
             a0 = n if n % 2 == 1 else n + 1
-            self.cfg_reset_a1 = a0 + 2
+            self.cfg_reset_a2 = a0 + 4
             self.cfg_idle = (n, a0 + 2 * op.length + 6)
             for other in self.ops:
                 if other.kind in ("write", "read", "write_read") and other.cycle < n <= other.effect:
                     raise Ambiguous(f"cfg_rst_n at {n} abandons a handshake still to come")
-        if op.kind in ("pix_reset", "cfg_reset", "both_reset", "end"):
+        if op.kind in ("pix_reset", "scan_reset", "cfg_reset", "both_reset", "end"):
             return
         if self.cfg_idle and self.cfg_idle[0] <= op.cycle < self.cfg_idle[1]:
             raise Ambiguous(f"transfer at {op.cycle} while cfg_rst_n holds the master")

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 : "${FLOW_HOME:=/opt/orfs/flow}"
 : "${PDK_ROOT:=/opt/pdk}"
 rtl=${1:-rtl}
-out=build/verif/fourstate
+out=${FOURSTATE_OUT:-build/verif/fourstate}
 mkdir -p "$out"
 
 sources=()

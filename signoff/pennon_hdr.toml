@@ -37,3 +37,13 @@ scheme = "other"
 from = ["pix_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan mode test_mode routes the raw resets past their synchronizers so that the tester controls reset directly"
+
+[[coverage.exclude]]
+module = "hdr_luma_blend"
+text = ["luma_q <= |weighted_q[20:18] ? 12'hfff"]
+reason = "the blend weights are never negative and sum to 64, so rnd(sum of w_k Y_k, 6) is at most 4095 and the 12-bit saturation never acts"
+
+[[coverage.exclude]]
+module = "hdr_merge"
+text = ["luma_result = luma_rounded[20] ? 20'hfffff"]
+reason = "the merged luma is at most rnd(64 * 4095 * 2047, 9) = 1,047,808, below 2^20 - 1, so the 20-bit saturation never acts"

@@ -13,6 +13,8 @@ module pennon_hdr_tb;
 
     logic        pix_rst_n;
     logic        cfg_rst_n;
+    logic        test_mode;
+    logic        scan_pix_rst_n;
     logic [15:0] s_axis_tdata;
     logic [1:0]  s_axis_tuser;
     logic        s_axis_tlast;
@@ -85,10 +87,15 @@ module pennon_hdr_tb;
     always @(posedge pix_clk)
         cycle <= cycle + 1;
 
+    // In scan mode pix_rst_n reaches the logic directly, so the tester moves it a quarter period
+    // after the edges where the synchronizer would, and the ports keep their functional timing.
+    always @(pix_rst_n)
+        scan_pix_rst_n <= #(1.75 * period_ns) pix_rst_n;
+
     pennon_hdr dut (
         .pix_clk        (pix_clk),
         .cfg_clk        (cfg_clk),
-        .pix_rst_n      (pix_rst_n),
+        .pix_rst_n      (test_mode ? scan_pix_rst_n : pix_rst_n),
         .cfg_rst_n      (cfg_rst_n),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tuser   (s_axis_tuser),
@@ -118,7 +125,7 @@ module pennon_hdr_tb;
         .s_axil_rvalid  (s_axil_rvalid),
         .s_axil_rready  (s_axil_rready),
         .scan_en        (1'b0),
-        .test_mode      (1'b0),
+        .test_mode      (test_mode),
         .scan_in        (8'h00),
         .scan_out       (scan_out)
     );
@@ -162,6 +169,7 @@ module pennon_hdr_tb;
         .latency_known (latency_known),
         .pix_rst_n     (pix_rst_n),
         .cfg_rst_n     (cfg_rst_n),
+        .test_mode     (test_mode),
         .awaddr        (s_axil_awaddr),
         .awvalid       (s_axil_awvalid),
         .awready       (s_axil_awready),

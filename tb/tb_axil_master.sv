@@ -8,6 +8,7 @@ module tb_axil_master (
     input  logic        latency_known,
     output logic        pix_rst_n,
     output logic        cfg_rst_n,
+    output logic        test_mode,
     output logic [7:0]  awaddr,
     output logic        awvalid,
     input  logic        awready,
@@ -38,7 +39,7 @@ module tb_axil_master (
     localparam int OPS = 2048;
     localparam int unsigned INFO_CYCLE = 15;
     localparam logic [3:0] END = 4'd0, WRITE = 4'd1, READ = 4'd2, WRITE_READ = 4'd3;
-    localparam logic [3:0] PIX_RESET = 4'd4, CFG_RESET = 4'd5, BOTH_RESET = 4'd6;
+    localparam logic [3:0] PIX_RESET = 4'd4, CFG_RESET = 4'd5, BOTH_RESET = 4'd6, SCAN_RESET = 4'd7;
 
     logic [159:0] ops [0:OPS];
     int           op_count;
@@ -68,6 +69,7 @@ module tb_axil_master (
     // reset timing, in pix_clk edges
     int unsigned  pix_release;
     logic         pix_release_pending;
+    int unsigned  scan_release;
     int unsigned  cfg_a1;
     int unsigned  cfg_e2;
     int unsigned  cfg_release;
@@ -88,6 +90,8 @@ module tb_axil_master (
         errors = 0;
         pix_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
+        test_mode = 1'b0;
+        scan_release = 0;
         awaddr = '0;
         awvalid = 1'b0;
         wdata = '0;
@@ -224,12 +228,18 @@ module tb_axil_master (
             cfg_rst_n = 1'b1;
             cfg_release_pending = 1'b0;
         end
+        if (test_mode && cycle + 1 == scan_release)
+            test_mode = 1'b0;
 
         // reset ops
         while (started && reset_op < op_count && ops[reset_op + 1][95:92] >= PIX_RESET
                && ops[reset_op + 1][127:96] == cycle + 1) begin
             op = ops[reset_op + 1];
-            if (op[95:92] == PIX_RESET || op[95:92] == BOTH_RESET) begin
+            if (op[95:92] == SCAN_RESET) begin
+                test_mode = 1'b1;
+                scan_release = cycle + 1 + op[63:32] + 5;
+            end
+            if (op[95:92] == PIX_RESET || op[95:92] == BOTH_RESET || op[95:92] == SCAN_RESET) begin
                 pix_rst_n = 1'b0;
                 pix_release = cycle + 1 + op[63:32];
                 pix_release_pending = 1'b1;

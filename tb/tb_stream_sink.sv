@@ -110,7 +110,7 @@ module tb_stream_sink (
                              beat, cycle + 1, due(beat));
                     errors = errors + 1;
                 end
-                if ((!record[62] && m_axis_tdata !== record[47:0]) || m_axis_tlast !== record[48]
+                if (m_axis_tdata !== record[47:0] || m_axis_tlast !== record[48]
                         || m_axis_tuser !== record[49]) begin
                     $display("BENCH FAIL sink: beat %0d cycle %0d got %h user %b last %b, expected %h user %b last %b",
                              beat, cycle + 1, m_axis_tdata, m_axis_tuser, m_axis_tlast,

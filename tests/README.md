@@ -33,6 +33,12 @@ extra, late and reordered beats all fail. Beats still in the pipeline when `pix_
 dropped from the expected list. In idle cycles the bench drives random `m_axis_tready`, and for
 chosen beats it drives it low.
 
+A reset entry of the kind `scan_reset` is a `pix_rst_n` in scan mode. The bench raises `test_mode`
+(with `scan_en` low) before it, so the reset passes the synchronizer, and moves the pin 1.75 cycles
+later than for a functional reset, a quarter period after the edges on which the synchronizer output
+would change. The ports then keep the functional timing and the same vectors apply. `test_mode`
+falls again five cycles after the release, when the synchronizer already holds 1.
+
 The AXI4-Lite master checks every response, and a model of the slave's handshake rules predicts
 `awready`, `wready`, `arready`, `bvalid` and `rvalid` on every `cfg_clk` edge, including the edges
 around each reset. On `cfg_rst_n` the master abandons its transfer. In every cycle the bench also
@@ -45,24 +51,25 @@ after 120,000 cycles.
 ## Runs
 
 Cycles are `pix_clk` cycles of the whole run. Seconds are Verilator run time on the RTL, about
-0.6 s for all runs together.
+0.5 s for all runs together.
 
 | run | what it checks | cycles | seconds |
 |---|---|---|---|
 | `workload` | two 1280 x 6 frames, gapless rows, 8-cycle row gaps and the minimum vertical blanking; prints `FIGURE pixels_per_cycle` | 41,655 | 0.22 |
 | `random_a`, `random_b` | random configurations, coefficients and images (ramps, noise, patches, edges, zone plates, a lamp) on frames of 8 to 64 by 4 to 9, random gaps inside and between rows, random `tuser[0]` after the first beat, refused beats | 13,955, 18,247 | 0.05, 0.07 |
-| `errors` | every row of the frame-state table: missing configuration, exposure order, short row (padding), long row, a last row that runs into the replay, rows beyond the height, early start of frame, start of frame during the replay, a short first row in `WAIT` and in `ROWS`, with `STATUS` read and cleared after each | 6,279 | 0.02 |
+| `errors` | every row of the frame-state table: missing configuration, exposure order, short row (padding), long row, a last row that runs into the replay, rows beyond the height, early start of frame, start of frame during the replay, a short first row in `WAIT` and in `ROWS`, with `STATUS` read and cleared after each; a short first row sets `NOCONFIG` or `REPLAY_SOF` without `ORDER`, and one that finds `UPDATE` set loads the shadows, which the next frame then uses | 7,983 | 0.02 |
 | `update` | a new set written and `UPDATE` raised during a frame takes effect at the next one, writes refused while `UPDATE` is set, a second `UPDATE` write | 3,647 | 0.01 |
 | `regmap` | reset values, read and write of every register, byte strobes, address bits 1:0, `FRAME_SIZE` limits after strobes, unmapped addresses and `INFO`, skewed channels, slow `bready` and `rready`, a write and a read of one address on the same edge | 2,945 | 0.01 |
 | `refused` | beats refused by `m_axis_tready` are dropped and set `REFUSED`, the rest go on; a `STATUS` clear in the middle of a refused row leaves the bit set | 5,513 | 0.02 |
-| `pix_reset` | `pix_rst_n` in the middle of a frame, frames dropped until `UPDATE`, a start of frame taken on `e3`, a reset while a coefficient set is half written | 4,729 | 0.01 |
+| `pix_reset` | `pix_rst_n` in the middle of a frame, frames dropped until `UPDATE`, a start of frame taken on `e3`, a reset while a coefficient set is half written, a reset in the replay while its output row leaves (no replay tick may follow), a reset in scan mode while beats leave | 7,809 | 0.02 |
 | `cfg_reset` | `cfg_rst_n` with a write in progress while frames stream, a read on `e3`, registers back to reset values while the pixel path runs on | 4,099 | 0.02 |
-| `reset_sweep` | minimum resets alone and together from random traffic, `pix_rst_n` swept over a shadow load, `cfg_rst_n` swept so that the start of frame falls from `a1 - 4` to `a1 + 5`, both resets swept over a `STATUS` clear, each followed by an exact frame | 29,287 | 0.06 |
-| `blanking` | minimum horizontal and vertical blanking, one cycle less giving `REPLAY_SOF`, a flat red patch, chroma at both saturation limits, a red lamp clipping only in the long exposure at ratio 16 | 4,711 | 0.02 |
+| `reset_sweep` | minimum resets alone and together from random traffic, `pix_rst_n` swept over a shadow load, `cfg_rst_n` swept so that the start of frame falls from `a1 - 4` to `a1 + 5` (up to `a2` it loads the set written before the reset, later the old shadows stay), both resets swept over a `STATUS` clear, each followed by an exact frame | 29,287 | 0.06 |
+| `blanking` | minimum horizontal and vertical blanking, one cycle less giving `REPLAY_SOF`, a flat red patch, chroma at both saturation limits (chroma 2 with zero coefficients), a 36 x 10 frame whose one-sample last word is read and rewritten on one tick, a red lamp clipping only in the long exposure at ratio 16 | 6,847 | 0.02 |
 
-In `reset_sweep` the frame whose start of frame meets a `cfg_rst_n` one or two cycles after `a1`
-may run on the old shadows or on the configuration written before the reset, so its beats are
-checked for count and timing only.
+The configuration registers and `UPDATE` clear together on `a2` of `cfg_rst_n`, and the shadows copy
+the registers on the edge that accepts the start of frame. A start of frame up to `a2` therefore
+loads the set written before the reset, and a later one keeps the old shadows, so every frame of
+`reset_sweep` is checked in full.
 
 ## Building and running
 
@@ -84,4 +91,4 @@ after which a run stops.
 `scripts/fourstate.sh` runs `tests/fourstate/pennon_hdr_fourstate_tb.sv` in Icarus with X initial
 state. Both resets are applied for their minimum length, and every control output is then required
 to be 0 or 1 in every cycle. The script exits non-zero on failure and takes an optional folder with a
-copy of the RTL.
+copy of the RTL. `FOURSTATE_OUT` moves its build folder from `build/verif/fourstate`.
