@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pennon_hdr_func.sdc",
-      "constraints/pennon_hdr_shift.sdc"
+      "constraints/pennon_hdr_func.sdc"
     ]
   },
   "goal": {

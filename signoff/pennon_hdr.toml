@@ -38,6 +38,55 @@ from = ["pix_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan mode test_mode routes the raw resets past their synchronizers so that the tester controls reset directly"
 
+# Ports that the specification's budgets leave out in a mode. The sensor,
+# pixel and configuration ports keep their functional budgets in shift mode,
+# and the scan ports get the pixel budget in functional mode, where scan_en
+# holds them off the flops.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 40
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+driver = "sg13g2_buf_2"
+load_ff = 40
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# clocks, resets and test controls come from the SoC through ordinary buffers
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
 [[coverage.exclude]]
 module = "hdr_luma_blend"
 text = ["luma_q <= |weighted_q[20:18] ? 12'hfff"]
