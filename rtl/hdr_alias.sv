@@ -201,20 +201,27 @@ module hdr_alias #(
     // Directional share and direction
     logic [13:0]        smooth_h;
     logic [13:0]        smooth_v;
-    logic signed [16:0] excess;
+    logic signed [16:0] excess_q;
+    logic signed [16:0] balance_q;
+
+    assign smooth_h = recursion_h_q[17:4];
+    assign smooth_v = recursion_v_q[17:4];
+
+    // The sums are registered ahead of the rounding shifts, so that only the
+    // two adders follow the recursion state in its cycle.
+    always_ff @(posedge gated_clk) begin
+        excess_q <= $signed({3'b000, smooth_h}) + $signed({3'b000, smooth_v})
+                  - $signed({2'b00, alias_threshold});
+        balance_q <= $signed({3'b000, smooth_v}) - $signed({3'b000, smooth_h});
+    end
+
     logic signed [16:0] gain;
-    logic signed [16:0] balance;
     logic signed [16:0] lean;
     logic [6:0]         directional_q;
     logic [3:0]         direction_q;
 
-    assign smooth_h = recursion_h_q[17:4];
-    assign smooth_v = recursion_v_q[17:4];
-    assign excess = $signed({3'b000, smooth_h}) + $signed({3'b000, smooth_v})
-                  - $signed({2'b00, alias_threshold});
-    assign gain = round_shift(excess[16] ? '0 : excess, gain_shift);
-    assign balance = $signed({3'b000, smooth_v}) - $signed({3'b000, smooth_h});
-    assign lean = round_shift(balance, dir_shift) + 17'sd4;
+    assign gain = round_shift(excess_q[16] ? '0 : excess_q, gain_shift);
+    assign lean = round_shift(balance_q, dir_shift) + 17'sd4;
 
     always_ff @(posedge gated_clk) begin
         directional_q <= gain > 17'sd64 ? 7'd64 : gain[6:0];
@@ -227,7 +234,9 @@ module hdr_alias #(
     end
 
     // Filter weights
-    logic [6:0] isotropic;
+    logic [6:0]           isotropic;
+    logic [FILTERS*7-1:0] weight;
+    logic [FILTERS*7-1:0] weight_q;
 
     assign isotropic = 7'd64 - directional_q;
 
@@ -235,55 +244,32 @@ module hdr_alias #(
         logic [3:0]  middle;
         logic [9:0]  diagonal_product;
         logic [6:0]  diagonal;
-        logic [6:0]  isotropic_q;
-        logic [6:0]  diagonal_q;
-        logic [6:0]  remainder_q;
-        logic [3:0]  direction_late_q;
+        logic [6:0]  remainder;
         logic [10:0] row_product;
         logic [6:0]  row_weight;
-        logic [FILTERS*7-1:0] weight_q;
 
         assign middle = direction_q > 4'd4 ? 4'd8 - direction_q : direction_q;
         assign diagonal_product = directional_q * middle[2:0] + 10'd4;
         assign diagonal = diagonal_product[9:3];
-
-        always_ff @(posedge gated_clk) begin
-            isotropic_q <= isotropic;
-            diagonal_q <= diagonal;
-            remainder_q <= directional_q - diagonal;
-            direction_late_q <= direction_q;
-        end
-
-        assign row_product = remainder_q * direction_late_q + 11'd4;
+        assign remainder = directional_q - diagonal;
+        assign row_product = remainder * direction_q + 11'd4;
         assign row_weight = row_product[9:3];
+        assign weight = {diagonal, remainder - row_weight, row_weight, isotropic};
+    end else if (FILTERS == 3) begin : g_three
+        logic [10:0] row_product;
+        logic [6:0]  row_weight;
 
-        always_ff @(posedge gated_clk) begin
-            weight_q <= {diagonal_q, remainder_q - row_weight, row_weight, isotropic_q};
-        end
-
-        assign alias_weight = weight_q;
-    end else begin : g_two_three
-        logic [FILTERS*7-1:0] weight;
-        logic [FILTERS*7-1:0] early_q;
-        logic [FILTERS*7-1:0] weight_q;
-
-        if (FILTERS == 3) begin : g_three
-            logic [10:0] row_product;
-            logic [6:0]  row_weight;
-
-            assign row_product = directional_q * direction_q + 11'd4;
-            assign row_weight = row_product[9:3];
-            assign weight = {directional_q - row_weight, row_weight, isotropic};
-        end else begin : g_two
-            assign weight = {directional_q, isotropic};
-        end
-
-        always_ff @(posedge gated_clk) begin
-            early_q <= weight;
-            weight_q <= early_q;
-        end
-
-        assign alias_weight = weight_q;
+        assign row_product = directional_q * direction_q + 11'd4;
+        assign row_weight = row_product[9:3];
+        assign weight = {directional_q - row_weight, row_weight, isotropic};
+    end else begin : g_two
+        assign weight = {directional_q, isotropic};
     end
+
+    always_ff @(posedge gated_clk) begin
+        weight_q <= weight;
+    end
+
+    assign alias_weight = weight_q;
 
 endmodule

@@ -1,0 +1,85 @@
+# ORFS design configuration for pennon_hdr on IHP SG13G2
+
+export DESIGN_NAME = pennon_hdr
+export DESIGN_NICKNAME = pennon_hdr
+export PLATFORM = ihp-sg13g2
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# synthesis
+# FILTERS comes from the top's default parameter (2, set at the first synthesis)
+export SYNTH_HDL_FRONTEND = slang
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = constraints/pennon_hdr_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_AREA ?= 1
+export REMOVE_ABC_BUFFERS = 1
+
+# libraries: the SRAM in every corner, synthesis against the slow one
+FLOW_STEM = $(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+SRAM_LIB_DIR = $(or $(WORK_HOME),.)/objects/$(FLOW_STEM)/lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.03
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a pF unit, which reads as zero
+# and stops repair_design (RSZ-0169). The flow reads run-time copies with the 64 fF meant.
+$(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+
+# floorplan: outline written by flow/floorplan.py after synthesis
+OUTLINE_MK = $(or $(WORK_HOME),.)/objects/$(FLOW_STEM)/outline.mk
+-include $(OUTLINE_MK)
+export MAKE_TRACKS = flow/make_tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
+
+# Ties are shared by the flow's own scripts, the SRAM pins after macro placement and the
+# cells after global placement, instead of one tie per pin.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_SHARE_MAX = 8
+
+# macros, channels and the recursion region
+export SRAM_HALO_UM = 10
+export MACRO_PLACE_HALO = $(SRAM_HALO_UM) $(SRAM_HALO_UM)
+export ROW_CHANNEL_UM = 80
+export ALIGN_CHANNEL_UM = 100
+export CHANNEL_DENSITY = 50
+export RECURSION_DENSITY = 0.5
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export RTLMP_ARGS = -halo_width $(SRAM_HALO_UM) -halo_height $(SRAM_HALO_UM) -target_util 0.6
+export POST_MACRO_PLACE_TCL = flow/macro_place_post.tcl
+
+# power grid
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_post.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.60
+# The detailed placement optimizer moves cells across the recursion fence, so it stays off.
+export ENABLE_DPO = 0
+export PRE_IO_PLACEMENT_TCL = flow/io_placement_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export SCAN_CHAINS = 8
+
+# routing limits for the later stages
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# inputs that ORFS does not list as prerequisites
+STAGE_RESULTS = $(or $(WORK_HOME),.)/results/$(FLOW_STEM)
+$(STAGE_RESULTS)/1_synth.odb: $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS) $(ADDITIONAL_TYP_LIBS)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(OUTLINE_MK) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) flow/tie_share.tcl
+$(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) flow/tie_share.tcl
