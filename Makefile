@@ -29,6 +29,10 @@ coverage:
 fourstate:
 	bash scripts/fourstate.sh
 
+# the checks of every landing, as CI runs them
+ci:
+	bash scripts/ci.sh
+
 -include flow/flow.mk
 
 clean:

@@ -5,7 +5,7 @@ design = "design.json"
 related_clocks = [["pix_clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/pennon_hdr/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/pennon_hdr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.gds"
 
@@ -25,6 +25,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the pix_clk and cfg_clk trees"
 
 [[crossing]]
 scheme = "reset"

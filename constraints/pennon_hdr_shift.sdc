@@ -1,0 +1,74 @@
+# Pennon-HDR scan shift mode
+
+# clocks
+create_clock -name pix_clk -period 40.0 [get_ports pix_clk]
+create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# scan_en is held high for the whole shift, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high in test, so the raw resets bypass their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [get_ports s_axis_tready]
+set_load 0.040 [get_ports {m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_load 0.040 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_load 0.020 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+
+# scan chains, which start and end on the pix_clk tree
+set pix_outside [at_mean_arrival pix_clk]
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$pix_outside -max 10.0 $scan_inputs
+set_input_delay {*}$pix_outside -min 0.0 $scan_inputs
+set_output_delay {*}$pix_outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$pix_outside -min 0.0 [get_ports scan_out*]
+
+# sensor and pixel streams keep their functional budgets at the shift clock
+set sensor_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$pix_outside -max 3.5 $sensor_inputs
+set_input_delay {*}$pix_outside -min 0.0 $sensor_inputs
+set_output_delay {*}$pix_outside -max 4.35 [get_ports s_axis_tready]
+set_output_delay {*}$pix_outside -min 0.0 [get_ports s_axis_tready]
+set_input_delay {*}$pix_outside -max 4.35 [get_ports m_axis_tready]
+set_input_delay {*}$pix_outside -min 0.0 [get_ports m_axis_tready]
+set pixel_outputs [get_ports {m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$pix_outside -max 4.35 $pixel_outputs
+set_output_delay {*}$pix_outside -min 0.0 $pixel_outputs
+
+# configuration bus on cfg_clk
+set cfg_outside [at_mean_arrival cfg_clk]
+set config_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set config_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay {*}$cfg_outside -max 7.8 $config_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $config_inputs
+set_output_delay {*}$cfg_outside -max 7.8 $config_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $config_outputs
+
+# resets
+# With test_mode high the raw pix_rst_n drives every pix_clk flop's clear through the bypass mux.
+# The tester changes it only between shifts, so it gets a bound of half a shift period and no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] 20.0
+set_false_path -hold -from [get_ports pix_rst_n]
+# cfg_rst_n reaches the cfg_clk flops the same way and gets the same bound.
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] 20.0
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# alias recursion
+# The recursion state and its update logic are reported as a group of their own in both modes.
+set recursion_registers [get_cells {u_alias.recursion_h_q* u_alias.recursion_v_q*}]
+group_path -name alias_recursion -from $recursion_registers -to $recursion_registers

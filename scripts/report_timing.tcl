@@ -1,0 +1,57 @@
+# Placed timing of pennon_hdr at one corner, with the alias_recursion group on its own:
+# setup at the slow corner, hold at the fast one.
+#   CORNER=slow|fast ODB=... [SDC=...] [LIB_DIR=...] openroad -exit -no_init scripts/report_timing.tcl
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/pennon_hdr_func.sdc"}]
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $::env(LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_name.lib
+read_db $::env(ODB)
+read_sdc $sdc_file
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Cells on a path, for its logic depth
+proc path_depth {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && ([llength $cells] == 0 || [lindex $cells end] ne $inst)} {
+            lappend cells $inst
+        }
+    }
+    return [expr {[llength $cells] - 1}]
+}
+
+proc summary {title delay count args} {
+    puts "\n== $title (slack ns, cells, endpoint <- startpoint)"
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack {*}$args] {
+        set path [$path_end path]
+        set start [$path start_path]
+        puts [format "%8.3f  %3d  %s <- %s" [sta::time_sta_ui [$path_end slack]] [path_depth $path_end] \
+            [get_full_name [$path pin]] [expr {$start eq "NULL" ? "?" : [get_full_name [$start pin]]}]]
+    }
+}
+
+if {$corner eq "slow"} {
+    puts "== setup at $corner_name"
+    report_wns -max -digits 3
+    report_tns -max -digits 3
+    summary "worst setup endpoints" max 25
+    summary "alias_recursion" max 5 -path_group alias_recursion
+    puts "\n== worst setup paths of each clock"
+    foreach group {pix_clk cfg_clk} {
+        report_checks -path_delay max -path_group $group -group_path_count 2 -fields {fanout} -digits 3
+    }
+    puts "\n== worst alias_recursion path"
+    report_checks -path_delay max -path_group alias_recursion -fields {fanout} -digits 3
+} else {
+    puts "== hold at $corner_name"
+    report_wns -min -digits 3
+    report_tns -min -digits 3
+    summary "worst hold endpoints" min 15
+}
