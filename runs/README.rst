@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold) with the functional constraints, 5% OCV
+and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
+is standard-cell area without the six macros (900,614 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, FILTERS 2, 3, 4
+     - 1d7b3f3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 435,390 / 506,492 / 574,311
+     - :doc:`01_first_synthesis`
+   * - place, FILTERS 3
+     - 1d7b3f3
+     - detailed placement
+     - -0.172
+     - -0.864
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - :doc:`02_placement`
+   * - place, FILTERS 2
+     - c73cd6f
+     - detailed placement
+     - -1.323
+     - -8.482
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - :doc:`02_placement`
+   * - place, FILTERS 2, alias sums registered
+     - 83c65b5
+     - detailed placement
+     - +0.185 (worst slack)
+     - 0
+     - -0.264
+     - 0 (trial global route)
+     - not run
+     - 538,550
+     - :doc:`02_placement`
