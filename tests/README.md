@@ -92,3 +92,16 @@ after which a run stops.
 state. Both resets are applied for their minimum length, and every control output is then required
 to be 0 or 1 in every cycle. The script exits non-zero on failure and takes an optional folder with a
 copy of the RTL. `FOURSTATE_OUT` moves its build folder from `build/verif/fourstate`.
+
+## Mutants
+
+`signoff run signoff/pennon_hdr.toml --only mutants` catches 29 of 30 mutants
+drawn over all modules and 18 of 20 in control logic (bars 26 and 14). Three
+survive, and none changes a port under any input that the specification
+allows:
+
+| mutant | why no test can see it |
+|---|---|
+| 11: `~rst_n` stuck at 1 in the filter bank's clock-gate enable | the gate then never closes; the bank is a fixed-latency pipeline whose extra loads only change values while `bank_valid` is low, and every consumer is qualified by valid, so this is a power-saving enable (found by reading the RTL; the tool's proof did not settle it) |
+| 95: `g_row[3].packing` stuck at 0 in the row-buffer packing loop | it only drops the zero fill of a slot beyond column `W-1` in the last word written to row-buffer macro 3; the right-edge mirror never selects that slot, and the bench may not look inside the design |
+| 104: `u_merge.out_valid_q` never reset | its clock gate is open during reset and its input valid is already 0, so it clears on the first edge inside the reset, while the output registers take the reset as data on the same edge and `m_axis_tvalid` is masked from `a1`; only a reset shorter than the minimum length could show it |
