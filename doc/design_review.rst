@@ -50,7 +50,7 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
        stored nor output, early and replay starts of frame are errors with
        stated outputs, and shadows load only at a start of frame in
        ``WAIT``.
-     - bench ``errors`` and ``blanking``
+     - bench ``errors``, ``blanking`` and ``update``
    * - R4
      - medium
      - ``cfg_rst_n`` alone after a read was accepted cleared ``rvalid``
@@ -109,7 +109,7 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
        every row, and a model written from the same plan agreed with it.
      - Each pair's two residuals are solved for both chroma, with the sign
        of the row: ``C1 = -R1`` or ``-R0``, ``C2 = rnd(s (R0 + R1), 1)``.
-     - bench ``colour`` (flat red patch), ``model/test_model.py``
+     - bench ``blanking`` (flat red patch), ``model/test_model.py``
    * - S2
      - high
      - The merge weight came from long luma alone. A red signal lamp at
@@ -119,7 +119,7 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
      - Clipped raw samples are marked at ingress, any mark in the 5x5
        window sets the pixel's clip flag, the flag is stored in the chroma
        alignment word, and a set flag gives the short exposure full weight.
-     - bench ``colour`` (red lamp)
+     - bench ``blanking`` (red lamp at ratio 16)
    * - S3
      - high
      - A synchronizer that asserts at once feeds registers that take the
@@ -141,14 +141,15 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
      - A ``pix_clk`` reset returns the shadows to the reset values and
        frames are dropped until a start of frame finds ``UPDATE`` set.
        Configuration writes are refused while ``UPDATE`` is set.
-     - bench ``pix_reset`` (half-written set), ``registers``
+     - bench ``pix_reset`` (half-written set), ``update`` (writes refused
+       while ``UPDATE`` is set)
    * - S5
      - medium
      - The two beats of a chroma pair can only leave once the odd pixel's
        window is complete. A latency fixed per pixel breaks when the
        sensor pauses between the two pixels of a pair.
      - The latency is fixed per pair, counted from the odd pixel's tick.
-     - bench ``random`` (gaps inside rows)
+     - bench ``random_a`` and ``random_b`` (gaps inside rows)
    * - S6
      - medium
      - The window of the last two pixels of a row is complete only after
