@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pennon_hdr.toml
 
-.PHONY: all model model-test bench mutants coverage fourstate ci signoff views clean
+.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views clean
 
 all: place
 
@@ -28,6 +28,10 @@ coverage:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# flush a pattern through the eight scan chains of the newest netlist
+scan-sim:
+	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
 
 # the checks of every landing, as CI runs them
 ci:

@@ -1,0 +1,14 @@
+// Integrated clock gate with test enable, for simulators that take cell models from Liberty
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable;
+
+  always @*
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
