@@ -90,7 +90,10 @@ module tb_stream_sink (
         else
             m_axis_tready = 1'b1;
 
-        if (m_axis_tvalid === 1'b1) begin
+        // Gate-level runs start from random state, so the outputs are judged
+        // only from the cycle after a1 of the first pix_rst_n (cycle 2).
+        if (cycle < 2) begin
+        end else if (m_axis_tvalid === 1'b1) begin
             if (!loaded || beat >= beat_count) begin
                 $display("BENCH FAIL sink: unexpected beat in cycle %0d, tdata %h", cycle + 1, m_axis_tdata);
                 errors = errors + 1;
