@@ -20,6 +20,7 @@ export REMOVE_ABC_BUFFERS = 1
 FLOW_STEM = $(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 SRAM_LIB_DIR = $(or $(WORK_HOME),.)/objects/$(FLOW_STEM)/lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
@@ -70,9 +71,36 @@ export PRE_IO_PLACEMENT_TCL = flow/io_placement_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export SCAN_CHAINS = 8
 
-# routing limits for the later stages
+# clock tree
+# CTS_ARGS replaces the stage's own flags, so the cluster size and buffer distance are repeated
+# there. The library's fan-out limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE = 250
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 400
+export SRAM_CLOCK_LEAD = 0.4
+export CLOCK_SKEW_TARGET = 0.5
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = constraints/pennon_hdr_flow.sdc constraints/pennon_hdr_flow_tree.sdc
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+
+# routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The stage's own antenna repair has no ratio margin, so the hook repairs instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
+
+# Decap cells next to routed Metal1 break M1.b, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Each stage's metrics report costs minutes here, and the project's own reports cover it.
+export SKIP_REPORT_METRICS = 1
 
 # inputs that ORFS does not list as prerequisites
 STAGE_RESULTS = $(or $(WORK_HOME),.)/results/$(FLOW_STEM)
@@ -83,3 +111,5 @@ $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) flow/tie_share.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) constraints/pennon_hdr_flow_tree.sdc
+$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

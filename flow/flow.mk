@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place flow-checks timing-report placement-figure
+.PHONY: synth floorplan place cts route finish flow-checks timing-report placement-figure clock-tree-report \
+        routed-timing-report layout-figure signoff
 
 synth:
 	$(ORFS) synth
@@ -25,6 +26,15 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-checks
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # constraints read cleanly and constrain every endpoint, and the layout keeps to the plan
 flow-checks: $(FLOW_REPORTS)/flow_checks.log
@@ -56,3 +66,49 @@ doc/figures/placement.png: $(FLOW_RESULTS)/3_place.odb flow/placement_figure.tcl
 	ODB=$(FLOW_RESULTS)/3_place.odb IMAGE=$(FLOW_OBJECTS)/placement_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui flow/placement_figure.tcl
 	convert $(FLOW_OBJECTS)/placement_full.png -colors 64 -strip $@
+
+# clock insertion and skew at both corners, on the tree as built or on the final layout
+CLOCK_TREE_STAGE ?= 4_cts
+clock-tree-report: $(FLOW_REPORTS)/clock_tree_$(CLOCK_TREE_STAGE).rpt
+
+$(FLOW_REPORTS)/clock_tree_%.rpt: $(FLOW_RESULTS)/%.odb scripts/clock_tree_report.tcl constraints/pennon_hdr_func.sdc
+	status=0; for corner in slow fast; do \
+	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib $(OPENROAD) scripts/clock_tree_report.tcl || status=1; \
+	done > $@.tmp 2>&1; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $@.tmp; \
+	[ $$status -eq 0 ] && mv $@.tmp $@
+
+routed-timing-report: $(FLOW_REPORTS)/6_final_timing.rpt
+
+$(FLOW_REPORTS)/6_final_timing.rpt: $(FLOW_RESULTS)/6_final.odb constraints/pennon_hdr_func.sdc scripts/report_timing.tcl
+	for corner in slow fast; do \
+	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib CHECK_RECURSION=1 $(OPENROAD) scripts/report_timing.tcl || exit 1; \
+	done > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
+	grep "^wns\|^tns\|^worst\|alias_recursion slack" $@.tmp
+	mv $@.tmp $@
+
+layout-figure: doc/figures/layout.png
+
+doc/figures/layout.png: $(FLOW_RESULTS)/6_final.odb flow/layout_figure.tcl
+	mkdir -p $(@D)
+	ODB=$< IMAGE=$(FLOW_OBJECTS)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui flow/layout_figure.tcl
+	convert $(FLOW_OBJECTS)/layout_full.png -resize 1400x -colors 64 -strip $@
+
+# The whole sign-off and the project's own checks on the final layout. Every step runs,
+# and the target fails if any of them does.
+SIGNOFF_LOGS = $(FLOW_REPORTS)/signoff
+signoff: finish
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
+	tail -n 30 $(SIGNOFF_LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory -f flow/flow.mk clock-tree-report CLOCK_TREE_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk routed-timing-report || status=1; \
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/6_final.odb \
+	    --config $(FLOW_CONFIG) > $(SIGNOFF_LOGS)/floorplan.log 2>&1 || status=1; \
+	grep -h "^FAIL\|^ok\|check_" $(SIGNOFF_LOGS)/floorplan.log; \
+	bash scripts/fourstate.sh > $(SIGNOFF_LOGS)/fourstate.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/fourstate.log; \
+	bash scripts/scan_shift_sim.sh > $(SIGNOFF_LOGS)/scan_shift.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/scan_shift.log; \
+	echo "signoff target: status $$status"; exit $$status

@@ -265,7 +265,7 @@ def through_buffers(net):
     found = [net]
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv)_", master):
+        if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master):
             for output in iterm.getInst().getITerms():
                 if output.isOutputSignal() and output.getNet() is not None and output.getNet() not in found:
                     found += through_buffers(output.getNet())

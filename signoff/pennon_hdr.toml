@@ -31,6 +31,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the pix_clk and cfg_clk trees"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "address bits 1:0 of the word-wide registers and the four bits above the 12-bit sample are ignored, as the interface states"
+
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "cfg_rst_n"]
