@@ -69,8 +69,10 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
        after the 5% early derate. At the fast corner 0.40 ns against 0.46 ns.
        About 410 inputs would need two delay cells.
      - Macro clock pins are tapped about 0.4 ns ahead of their registers.
-     - routed timing reports at slow and fast corners with the macro clock
-       arrivals (not yet run)
+     - ``make clock-tree-report`` and the routed sign-off timing at slow and
+       fast corners: in run A the SRAM clock pins lead the register mean by
+       0.42 to 0.48 ns and no SRAM input misses hold; the remaining hold
+       misses are on sensor inputs
    * - R6
      - medium
      - Cell count: 33,650 plus 4,000 at ``FILTERS = 3``, and about 1,270 tie

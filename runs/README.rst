@@ -59,3 +59,13 @@ is standard-cell area without the six macros (900,614 um2).
      - not run
      - 538,550
      - :doc:`02_placement`
+   * - route and sign-off, run A
+     - 83c65b5 and the hooks of about 23:00
+     - GDS, whole sign-off
+     - -1.348 (sign-off)
+     - -4.56 over 11 endpoints
+     - -0.117 at fast, -0.205 at slow
+     - 0
+     - 0 (router); deck not finished
+     - 609,332
+     - :doc:`03_first_routed`
