@@ -71,8 +71,8 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
      - Macro clock pins are tapped about 0.4 ns ahead of their registers.
      - ``make clock-tree-report`` and the routed sign-off timing at slow and
        fast corners: in run A the SRAM clock pins lead the register mean by
-       0.42 to 0.48 ns and no SRAM input misses hold; the remaining hold
-       misses are on sensor inputs
+       0.42 to 0.48 ns, and none of the 20 worst hold endpoints at the fast
+       corner is an SRAM input
    * - R6
      - medium
      - Cell count: 33,650 plus 4,000 at ``FILTERS = 3``, and about 1,270 tie

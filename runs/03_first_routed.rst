@@ -87,9 +87,11 @@ Missed, with the tool's lines::
 Diagnosis so far. The setup misses are the clock-gate enables of gates that
 the skew pass clocked early, reached from the reset synchronizer; run B no
 longer moves gates. The tree nets with fan-out 32 and 16 come from the tree
-builder at these settings, and run B splits them after the tree. The hold
-misses are the sensor inputs into their capture registers, whose clock
-arrives earlier than the port budget's mean, and the slew and capacitance
+builder at these settings, and run B splits them after the tree. The worst
+hold misses are the sensor inputs into their capture registers, whose
+clock arrives earlier than the port budget's mean; the others among the 20
+worst at the fast corner are registers of the recursion, the register file
+and the ingress, and none is an SRAM input. The slew and capacitance
 misses are long nets that no repair ran on after routing. The clock-pin
 slew at typical is not understood yet. The rtl comparison (368 registers,
 mostly ``u_linebuf.history_q``) is not diagnosed; equivalence between the
