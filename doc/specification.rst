@@ -18,7 +18,7 @@ Notation
 --------
 
 All arithmetic is on integers of unlimited width unless a width is given.
-Every narrowing uses the two helpers below, and the reference model in
+Every narrowing uses the two functions below, and the reference model in
 ``model/`` uses the same definitions.
 
 * ``rnd(x, n)`` is ``floor((x + 2**(n-1)) / 2**n)`` for ``n >= 1`` and ``x``
