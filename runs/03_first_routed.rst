@@ -96,8 +96,9 @@ misses are long nets that no repair ran on after routing. The clock-pin
 slew at typical is not understood yet. The rtl comparison (368 registers,
 mostly ``u_linebuf.history_q``) is not diagnosed; equivalence between the
 synthesized and the final netlists passes. The two constant response bits
-are now listed with their reason. DRC had not finished when this record
-was written.
+are now listed with their reason. The run was stopped during DRC: the
+front-end, well and two of six extra rule groups had finished with no
+marker, and the others did not finish.
 
 Not done: the designed clock trunk, balancing ``cfg_clk`` against
 ``pix_clk`` (its mean arrives 0.55 ns earlier), repair on the routed
