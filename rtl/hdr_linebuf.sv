@@ -92,19 +92,22 @@ module hdr_linebuf (
     end
 
     // row-buffer macros
-    logic        read_q    [4];
+    logic        read_q;
     logic        write_q   [4];
     logic [8:0]  address_q [4];
     logic [59:0] pack_q    [4];
     logic [63:0] read_data [4];
     logic [59:0] capture_q [4];
 
-    // capture the cycle after each read
+    // Every read goes to all four macros, so they share one enable register,
+    // and the capture registers load in the cycle after it.
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_q      <= 1'b0;
             read_done_q <= 1'b0;
         end else begin
-            read_done_q <= read_q[0];
+            read_q      <= read_word;
+            read_done_q <= read_q;
         end
     end
 
@@ -115,10 +118,8 @@ module hdr_linebuf (
 
         always_ff @(posedge unit_clk or negedge rst_n) begin
             if (!rst_n) begin
-                read_q[m]  <= 1'b0;
                 write_q[m] <= 1'b0;
             end else begin
-                read_q[m]  <= read_word;
                 write_q[m] <= (packing & write_word & !read_word)
                             | (deferred_q & (deferred_macro_q == 2'(m)));
             end
@@ -152,7 +153,7 @@ module hdr_linebuf (
     hdr_sram_512x64 u_row0 (
         .clk         (clk),
         .write_enable(write_q[0]),
-        .read_enable (read_q[0]),
+        .read_enable (read_q),
         .address     (address_q[0]),
         .write_data  ({4'd0, pack_q[0]}),
         .read_data   (read_data[0])
@@ -161,7 +162,7 @@ module hdr_linebuf (
     hdr_sram_512x64 u_row1 (
         .clk         (clk),
         .write_enable(write_q[1]),
-        .read_enable (read_q[1]),
+        .read_enable (read_q),
         .address     (address_q[1]),
         .write_data  ({4'd0, pack_q[1]}),
         .read_data   (read_data[1])
@@ -170,7 +171,7 @@ module hdr_linebuf (
     hdr_sram_512x64 u_row2 (
         .clk         (clk),
         .write_enable(write_q[2]),
-        .read_enable (read_q[2]),
+        .read_enable (read_q),
         .address     (address_q[2]),
         .write_data  ({4'd0, pack_q[2]}),
         .read_data   (read_data[2])
@@ -179,7 +180,7 @@ module hdr_linebuf (
     hdr_sram_512x64 u_row3 (
         .clk         (clk),
         .write_enable(write_q[3]),
-        .read_enable (read_q[3]),
+        .read_enable (read_q),
         .address     (address_q[3]),
         .write_data  ({4'd0, pack_q[3]}),
         .read_data   (read_data[3])
@@ -237,7 +238,7 @@ module hdr_linebuf (
     logic [11:0] stage_sample_q [3:1];
     logic [14:0] stage_source_q [3:1];
     logic [6:0]  stage_tag_q    [4:1];
-    logic [3:0]  stage_edge_q   [4:1];
+    logic [2:1]  stage_edge_q   [4:1];
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -253,7 +254,7 @@ module hdr_linebuf (
         stage_sample_q[1] <= tick_sample;
         stage_source_q[1] <= source;
         stage_tag_q[1]    <= tag;
-        stage_edge_q[1]   <= edge_column;
+        stage_edge_q[1]   <= edge_column[2:1];
         for (int s = 2; s <= 3; s++) begin
             stage_slot_q[s]   <= stage_slot_q[s-1];
             stage_sample_q[s] <= stage_sample_q[s-1];
@@ -307,6 +308,7 @@ module hdr_linebuf (
     end
 
     // horizontal mirror
+    // Edge columns 0 and 3 travel in the tag as bits 1 and 2.
     logic [2:0]  pick [5];
     logic [59:0] window_column [5];
     logic        clip_flag;
@@ -317,7 +319,7 @@ module hdr_linebuf (
         pick[2] = 3'd2;
         pick[3] = 3'd1;
         pick[4] = 3'd0;
-        if (stage_edge_q[4][0]) begin
+        if (stage_tag_q[4][1]) begin
             pick[0] = 3'd0;
             pick[1] = 3'd1;
         end
@@ -327,7 +329,7 @@ module hdr_linebuf (
         if (stage_edge_q[4][2]) begin
             pick[4] = 3'd2;
         end
-        if (stage_edge_q[4][3]) begin
+        if (stage_tag_q[4][2]) begin
             pick[3] = 3'd3;
             pick[4] = 3'd4;
         end
