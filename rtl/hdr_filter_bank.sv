@@ -77,22 +77,6 @@ module hdr_filter_bank #(
 
     assign bank_valid = valid_q[LATENCY-1];
 
-    // Tag and centre
-    logic [7:0]  tag_q [LATENCY];
-    logic [11:0] centre_q [LATENCY];
-
-    always_ff @(posedge gated_clk) begin
-        tag_q[0] <= win_tag;
-        centre_q[0] <= sample(win, 0, 0);
-        for (int stage = 1; stage < LATENCY; stage++) begin
-            tag_q[stage] <= tag_q[stage-1];
-            centre_q[stage] <= centre_q[stage-1];
-        end
-    end
-
-    assign bank_tag = tag_q[LATENCY-1];
-    assign bank_centre = centre_q[LATENCY-1];
-
     // Symmetric pre-adds
     logic [13:0] presum [9];
     logic [13:0] presum_q [9];
@@ -118,13 +102,31 @@ module hdr_filter_bank #(
             presum_q[index] <= presum[index];
     end
 
+    // Tag and centre
+    // The first centre stage is presum_q[0], which holds the same sample. Both
+    // delay lines are packed arrays, so that synthesis keeps their names.
+    logic [LATENCY-1:0][7:0]  tag_q;
+    logic [LATENCY-1:1][11:0] centre_q;
+
+    always_ff @(posedge gated_clk) begin
+        tag_q[0] <= win_tag;
+        centre_q[1] <= presum_q[0][11:0];
+        for (int stage = 1; stage < LATENCY; stage++)
+            tag_q[stage] <= tag_q[stage-1];
+        for (int stage = 2; stage < LATENCY; stage++)
+            centre_q[stage] <= centre_q[stage-1];
+    end
+
+    assign bank_tag = tag_q[LATENCY-1];
+    assign bank_centre = centre_q[LATENCY-1];
+
     // Filters
     for (genvar k = 0; k < FILTERS; k++) begin : g_filter
         logic [WIDTH-1:0] sum;
         logic [WIDTH-1:0] carry;
-        logic [WIDTH-1:0] sum_q;
-        logic [WIDTH-1:0] carry_q;
-        logic [WIDTH-1:0] total;
+        logic [WIDTH-1:4] sum_q;
+        logic [WIDTH-1:4] carry_q;
+        logic [WIDTH-1:4] total;
         logic [11:0]      luma_q [LATENCY-2];
 
         // Booth rows
@@ -182,9 +184,11 @@ module hdr_filter_bank #(
             carry = rows[1];
         end
 
+        // The reduction leaves carry[3:0] at zero, so nothing carries out of
+        // the low four bits and only bits 4 and up are registered.
         always_ff @(posedge gated_clk) begin
-            sum_q <= sum;
-            carry_q <= carry;
+            sum_q <= sum[WIDTH-1:4];
+            carry_q <= carry[WIDTH-1:4];
         end
 
         // Final add, rounding and saturation
