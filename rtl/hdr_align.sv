@@ -65,8 +65,10 @@ module hdr_align (
     end
 
     // packing of the long row
+    // Bits 13 and 12 of chroma2 are equal, so chroma2 is stored as 13 bits up
+    // to the macro word and the merge bus, which extend it again.
     logic [35:0] pack_luma_q;
-    logic [27:0] pack_chroma_q;
+    logic [26:0] pack_chroma_q;
     logic [2:0]  pack_clip_q;
 
     always_ff @(posedge gated_clk) begin
@@ -79,7 +81,7 @@ module hdr_align (
                 2'd1: begin
                     pack_luma_q[23:12] <= pix_luma;
                     pack_clip_q[1]     <= pix_tag[7];
-                    pack_chroma_q      <= {pix_chroma2, pix_chroma1};
+                    pack_chroma_q      <= {pix_chroma2[12:0], pix_chroma1};
                 end
                 2'd2: begin
                     pack_luma_q[35:24] <= pix_luma;
@@ -94,7 +96,8 @@ module hdr_align (
     // macro requests
     logic [8:0]  request_address_q;
     logic [63:0] request_luma_q;
-    logic [63:0] request_chroma_q;
+    logic [57:0] request_chroma_q;
+    logic [63:0] request_chroma_word;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,10 +116,14 @@ module hdr_align (
         if (pix_valid && !is_short && column[1:0] == 2'd3) begin
             request_luma_q   <= {4'd0, pix_luma, 4'd0, pack_luma_q[35:24],
                                  4'd0, pack_luma_q[23:12], 4'd0, pack_luma_q[11:0]};
-            request_chroma_q <= {4'd0, pix_tag[7], pack_clip_q,
-                                 pix_chroma2, pix_chroma1, pack_chroma_q};
+            request_chroma_q <= {pix_tag[7], pack_clip_q,
+                                 pix_chroma2[12:0], pix_chroma1, pack_chroma_q};
         end
     end
+
+    assign request_chroma_word = {4'd0, request_chroma_q[57:54],
+                                  request_chroma_q[53], request_chroma_q[53:27],
+                                  request_chroma_q[26], request_chroma_q[26:0]};
 
     logic [63:0] luma_read_data;
     logic [63:0] chroma_read_data;
@@ -135,7 +142,7 @@ module hdr_align (
         .write_enable(request_write_q),
         .read_enable (request_read_q),
         .address     (request_address_q),
-        .write_data  (request_chroma_q),
+        .write_data  (request_chroma_word),
         .read_data   (chroma_read_data)
     );
 
@@ -155,7 +162,7 @@ module hdr_align (
     logic [1:0]  delay_slot_q [3];
     logic [11:0] delay_luma_q [3];
     logic [13:0] delay_chroma1_q [3];
-    logic [13:0] delay_chroma2_q [3];
+    logic [12:0] delay_chroma2_q [3];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -170,7 +177,7 @@ module hdr_align (
         delay_slot_q[0]    <= column[1:0];
         delay_luma_q[0]    <= pix_luma;
         delay_chroma1_q[0] <= pix_chroma1;
-        delay_chroma2_q[0] <= pix_chroma2;
+        delay_chroma2_q[0] <= pix_chroma2[12:0];
         for (int stage = 1; stage < 3; stage++) begin
             delay_tag_q[stage]     <= delay_tag_q[stage-1];
             delay_slot_q[stage]    <= delay_slot_q[stage-1];
@@ -192,7 +199,7 @@ module hdr_align (
     logic [7:0]  out_tag_q;
     logic [11:0] out_short_luma_q;
     logic [13:0] out_short_chroma1_q;
-    logic [13:0] out_short_chroma2_q;
+    logic [12:0] out_short_chroma2_q;
     logic [11:0] out_long_luma_q;
     logic [13:0] out_long_chroma1_q;
     logic [13:0] out_long_chroma2_q;
@@ -221,7 +228,7 @@ module hdr_align (
     assign mrg_tag           = out_tag_q;
     assign mrg_short_luma    = out_short_luma_q;
     assign mrg_short_chroma1 = out_short_chroma1_q;
-    assign mrg_short_chroma2 = out_short_chroma2_q;
+    assign mrg_short_chroma2 = {out_short_chroma2_q[12], out_short_chroma2_q};
     assign mrg_long_luma     = out_long_luma_q;
     assign mrg_long_chroma1  = out_long_chroma1_q;
     assign mrg_long_chroma2  = out_long_chroma2_q;

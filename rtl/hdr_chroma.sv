@@ -65,14 +65,16 @@ module hdr_chroma (
     assign chroma2 = rounded >>> 1;
 
     // Output, odd pixel one cycle behind
+    // The shift copies the sign of chroma2 into bits 13 and 12, so only bits
+    // 12:0 are stored and the output extends them.
     logic [11:0] out_luma_q;
     logic [7:0]  out_tag_q;
     logic [13:0] out_chroma1_q;
-    logic [13:0] out_chroma2_q;
+    logic [12:0] out_chroma2_q;
     logic [11:0] pending_luma_q;
     logic [7:0]  pending_tag_q;
     logic [13:0] pending_chroma1_q;
-    logic [13:0] pending_chroma2_q;
+    logic [12:0] pending_chroma2_q;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,7 +91,7 @@ module hdr_chroma (
             out_luma_q <= even_luma_q;
             out_tag_q <= even_tag_q;
             out_chroma1_q <= chroma1;
-            out_chroma2_q <= chroma2;
+            out_chroma2_q <= chroma2[12:0];
         end else begin
             out_luma_q <= pending_luma_q;
             out_tag_q <= pending_tag_q;
@@ -99,13 +101,13 @@ module hdr_chroma (
         pending_luma_q <= blend_luma;
         pending_tag_q <= blend_tag;
         pending_chroma1_q <= chroma1;
-        pending_chroma2_q <= chroma2;
+        pending_chroma2_q <= chroma2[12:0];
     end
 
     assign pix_valid = out_valid_q;
     assign pix_tag = out_tag_q;
     assign pix_luma = out_luma_q;
     assign pix_chroma1 = out_chroma1_q;
-    assign pix_chroma2 = out_chroma2_q;
+    assign pix_chroma2 = {out_chroma2_q[12], out_chroma2_q};
 
 endmodule

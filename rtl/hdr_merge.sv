@@ -60,16 +60,18 @@ module hdr_merge (
     logic        [11:0] knee_rounded;
     logic        [22:0] scaled_luma;
     logic signed [24:0] scaled_chroma1;
-    logic signed [24:0] scaled_chroma2;
+    logic signed [23:0] scaled_chroma2;
 
     // rnd(x, n) for n = 0..15 as ((2x >> n) + 1) >> 1, which is x itself for n = 0
     assign knee_excess  = (mrg_long_luma > knee) ? {mrg_long_luma - knee, 1'b0} : 13'd0;
     assign knee_scaled  = (knee_excess >> knee_shift) + 13'd1;
     assign knee_rounded = knee_scaled[12:1];
 
+    // The short chroma2 is a 13-bit value extended to 14 bits, so its product
+    // fits in 24 bits.
     assign scaled_luma    = mrg_short_luma * ratio;
     assign scaled_chroma1 = $signed(mrg_short_chroma1) * $signed({1'b0, ratio});
-    assign scaled_chroma2 = $signed(mrg_short_chroma2) * $signed({1'b0, ratio});
+    assign scaled_chroma2 = $signed(mrg_short_chroma2[12:0]) * $signed({1'b0, ratio});
 
     logic        [7:0]  scale_tag_q;
     logic        [11:0] scale_long_luma_q;
@@ -79,7 +81,7 @@ module hdr_merge (
     logic        [6:0]  scale_knee_weight_q;
     logic        [22:0] scale_short_luma_q;
     logic signed [24:0] scale_short_chroma1_q;
-    logic signed [24:0] scale_short_chroma2_q;
+    logic signed [23:0] scale_short_chroma2_q;
 
     always_ff @(posedge gated_clk) begin
         scale_tag_q           <= mrg_tag;
@@ -106,7 +108,7 @@ module hdr_merge (
 
     assign luma_difference    = $signed({1'b0, scale_short_luma_q}) - $signed({6'd0, scale_long_luma_q, 6'd0});
     assign chroma1_difference = scale_short_chroma1_q - ($signed(scale_long_chroma1_q) * 26'sd64);
-    assign chroma2_difference = scale_short_chroma2_q - ($signed(scale_long_chroma2_q) * 26'sd64);
+    assign chroma2_difference = 26'(scale_short_chroma2_q) - ($signed(scale_long_chroma2_q) * 26'sd64);
 
     // rnd(|d|, 6) > MOTION_THRESHOLD is |d| >= 64 MOTION_THRESHOLD + 32,
     // tested on both signs at once to keep the absolute value off the path
