@@ -158,11 +158,12 @@ module hdr_align (
     end
 
     // delay line of the short pixels
-    logic [7:0]  delay_tag_q [3];
-    logic [1:0]  delay_slot_q [3];
-    logic [11:0] delay_luma_q [3];
-    logic [13:0] delay_chroma1_q [3];
-    logic [12:0] delay_chroma2_q [3];
+    // The slot stages are packed, so that synthesis keeps their names.
+    logic [7:0]      delay_tag_q [3];
+    logic [2:0][1:0] delay_slot_q;
+    logic [11:0]     delay_luma_q [3];
+    logic [13:0]     delay_chroma1_q [3];
+    logic [12:0]     delay_chroma2_q [3];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
