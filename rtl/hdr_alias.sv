@@ -201,17 +201,18 @@ module hdr_alias #(
     // Directional share and direction
     logic [13:0]        smooth_h;
     logic [13:0]        smooth_v;
-    logic signed [16:0] excess_q;
+    logic signed [15:0] excess_q;
     logic signed [16:0] balance_q;
 
     assign smooth_h = recursion_h_q[17:4];
     assign smooth_v = recursion_v_q[17:4];
 
     // The sums are registered ahead of the rounding shifts, so that only the
-    // two adders follow the recursion state in its cycle.
+    // two adders follow the recursion state in its cycle. The excess lies
+    // between -32767 and 32766, so 16 bits hold it.
     always_ff @(posedge gated_clk) begin
-        excess_q <= $signed({3'b000, smooth_h}) + $signed({3'b000, smooth_v})
-                  - $signed({2'b00, alias_threshold});
+        excess_q <= 16'($signed({3'b000, smooth_h}) + $signed({3'b000, smooth_v})
+                        - $signed({2'b00, alias_threshold}));
         balance_q <= $signed({3'b000, smooth_v}) - $signed({3'b000, smooth_h});
     end
 
@@ -220,7 +221,7 @@ module hdr_alias #(
     logic [6:0]         directional_q;
     logic [3:0]         direction_q;
 
-    assign gain = round_shift(excess_q[16] ? '0 : excess_q, gain_shift);
+    assign gain = round_shift(excess_q[15] ? 17'sd0 : 17'(excess_q), gain_shift);
     assign lean = round_shift(balance_q, dir_shift) + 17'sd4;
 
     always_ff @(posedge gated_clk) begin
@@ -236,7 +237,7 @@ module hdr_alias #(
     // Filter weights
     logic [6:0]           isotropic;
     logic [FILTERS*7-1:0] weight;
-    logic [FILTERS*7-1:0] weight_q;
+    logic [FILTERS*7-1:1] weight_q;
 
     assign isotropic = 7'd64 - directional_q;
 
@@ -267,9 +268,22 @@ module hdr_alias #(
     end
 
     always_ff @(posedge gated_clk) begin
-        weight_q <= weight;
+        weight_q <= weight[FILTERS*7-1:1];
     end
 
-    assign alias_weight = weight_q;
+    // Bit 0 of the isotropic weight equals bit 0 of directional_q, because 64
+    // is even. With two filters the directional weight is stored beside it, so
+    // bit 0 is taken from there instead of a register of its own.
+    if (FILTERS == 2) begin : g_two_low
+        assign alias_weight = {weight_q, weight_q[7]};
+    end else begin : g_low
+        logic low_q;
+
+        always_ff @(posedge gated_clk) begin
+            low_q <= weight[0];
+        end
+
+        assign alias_weight = {weight_q, low_q};
+    end
 
 endmodule
