@@ -69,3 +69,13 @@ is standard-cell area without the six macros (900,614 um2).
      - 0 (router); deck not finished
      - 609,332
      - :doc:`03_first_routed`
+   * - register match, FILTERS 2
+     - 2d76f3c
+     - synthesis, rtl check
+     -
+     -
+     -
+     -
+     -
+     - 517,486 (synthesis)
+     - :doc:`04_rtl_match`
