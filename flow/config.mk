@@ -27,7 +27,13 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+# Run A missed hold by up to 0.2 ns at sign-off after a flow margin of 0.03 ns, mostly on
+# port paths whose registers the routed tree clocked later than estimated.
+export HOLD_SLACK_MARGIN = 0.1
+# After run A's repair at global route, extraction still found 77 pins over their
+# capacitance limit, by up to 43%, and 40 over the slew limit.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a pF unit, which reads as zero
 # and stops repair_design (RSZ-0169). The flow reads run-time copies with the 64 fF meant.
@@ -95,6 +101,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # The stage's own antenna repair has no ratio margin, so the hook repairs instead.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
+
+# repair on the routed database (flow/eco.tcl), with margins for the difference between
+# the router's extraction and sign-off's corners
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Decap cells next to routed Metal1 break M1.b, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

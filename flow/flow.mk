@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish flow-checks timing-report placement-figure clock-tree-report \
+.PHONY: synth floorplan place cts route eco finish flow-checks timing-report placement-figure clock-tree-report \
         routed-timing-report layout-figure signoff
 
 synth:
@@ -32,6 +32,32 @@ cts: place
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory -f flow/flow.mk eco
+
+# Two rounds of repair with extracted parasitics on the routed database. The second
+# catches what the first round's new wires break, and its result stands in for the
+# router's own.
+eco: $(FLOW_OBJECTS)/eco.done
+
+$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_5_eco.odb
+	cp $< $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	touch $@
+
+define eco_round
+	rm -f $(FLOW_RESULTS)/$(2).odb $(FLOW_OBJECTS)/$(1).spef
+	EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null
+	test -s $(FLOW_OBJECTS)/$(1).spef
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+	grep "FLW-095" $(FLOW_LOGS)/$(2).log
+	test -f $(FLOW_RESULTS)/$(2).odb
+endef
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl
+	$(call eco_round,5_3_fillcell,5_4_eco)
+
+$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	$(call eco_round,5_4_eco,5_5_eco)
 
 finish: route
 	$(ORFS) finish

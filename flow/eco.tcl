@@ -1,0 +1,114 @@
+# Repair on the routed database with extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_TREE_SDC) {
+    source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# The router's own extraction stands in for sign-off's, which reads max RC at the slow
+# corner and min RC at the fast one, about 11% either side of nominal. The margins below
+# cover that difference. Extraction drops the router's patches from the wires, so the
+# routed database is extracted in a session of its own (flow/extract.tcl).
+proc read_parasitics {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_eco {label} {
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    utl::info FLW 950 "$label: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+        hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, slew $slew, capacitance $cap."
+}
+
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT).spef
+report_eco "Routed"
+
+set block [ord::get_db_block]
+set before [net_signatures $block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells that the repair neither added nor resized stay where they are, so few nets
+# lose their wires.
+set locked {}
+foreach entry $placed {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+utl::info FLW 951 "$changed nets changed by the repair lose their wires."
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+if {[repair_antennas -iterations 3 -ratio_margin 10]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_check.spef
+read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_check.spef
+report_eco "After repair"
