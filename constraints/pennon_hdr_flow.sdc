@@ -16,6 +16,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# flow slew target
+# The flow repairs every net to half of the library's slew limit. Without it the reset
+# tree was left as chains of small buffers with up to 1.9 ns of slew, and through the
+# clock gates' enables, which see an early clock, it missed setup by 1.3 ns.
+set_max_transition 1.2 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [get_ports s_axis_tready]
