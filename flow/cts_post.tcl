@@ -27,6 +27,45 @@ proc climb_clock_tree {clock_pin count} {
     }
 }
 
+# Puts count buffers in front of a group of clock pins, next to the first of them.
+proc delay_clock_pins {pins master count} {
+    set box [[sta::sta_to_db_pin [lindex [get_pins $pins] 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set um [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+            -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] -buffer_name clock_delay -net_name clock_delay]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    }
+}
+
+# The pin on a trunk tap net that a clock net hangs from, or an empty string off the trunk
+proc clock_branch {net} {
+    if {[dict exists $::net_branches $net]} {
+        return [dict get $::net_branches $net]
+    }
+    set branch ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach input {A CLK} {
+            set pin [[$iterm getInst] findITerm $input]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            if {[$pin getNet] in [dict values $::clock_taps]} {
+                set branch [[$pin getInst] getName]/$input
+            } else {
+                set branch [clock_branch [$pin getNet]]
+            }
+        }
+    }
+    dict set ::net_branches $net $branch
+    return $branch
+}
+
 # At long buffer distances the builder leaves the first net of some trees with 16 or 32 loads,
 # over the library's fan-out limit. Each such net is split behind new buffers of at most eight
 # loads, taken in order of position.
@@ -83,6 +122,43 @@ foreach sdc $::env(CLOCK_TREE_SDC) {
 }
 
 estimate_parasitics -placement
+
+# The builder works on each gated net and register group on its own, so these branches of
+# the trunk reach their latest registers at different times. Each earlier branch gets
+# buffers in front of it until it is within a buffer of the latest.
+set branch_step 0.1
+for {set round 0} {$round < 4} {incr round} {
+    set ::net_branches {}
+    set branch_latest {}
+    foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set branch [clock_branch [$iterm getNet]]
+        if {$branch eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $branch_latest $branch] || [dict get $branch_latest $branch] < $arrival} {
+            dict set branch_latest $branch $arrival
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $branch_latest]]
+    set added 0
+    dict for {branch arrival} $branch_latest {
+        set count [expr {int(($latest - $arrival) / $branch_step)}]
+        if {$count > 0} {
+            delay_clock_pins $branch sg13g2_buf_8 $count
+            incr added $count
+        }
+    }
+    utl::info FLW 946 "Trunk branch pass $round: latest register at [format %.3f $latest] ns, $added buffers added."
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
 
 # The builder leaves some registers well ahead of the latest ones. On each clock net whose
 # earliest register is more than CLOCK_SKEW_TARGET ahead of the latest, the registers move
@@ -154,6 +230,8 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
+set sram_step 0.15
+set sram_tolerance 0.05
 for {set round 0} {$round < 10} {incr round} {
     set sum 0.0
     set count 0
@@ -168,9 +246,14 @@ for {set round 0} {$round < 10} {incr round} {
     foreach inst $srams {
         set clock_pin [$inst findITerm A_CLK]
         set net [$clock_pin getNet]
-        if {[get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] > $target} {
+        set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+        if {$arrival > $target + $sram_tolerance} {
             climb_clock_tree $clock_pin 1
             incr moved [expr {[$clock_pin getNet] ne $net}]
+        } elseif {$arrival < $target - $sram_tolerance} {
+            set count [expr {max(1, int(($target - $arrival) / $sram_step))}]
+            delay_clock_pins [$inst getName]/A_CLK sg13g2_buf_2 $count
+            incr moved
         }
     }
     if {$moved == 0} {
@@ -181,6 +264,39 @@ for {set round 0} {$round < 10} {incr round} {
 foreach inst $srams {
     utl::info FLW 940 "[$inst getName] clocked from [[[$inst findITerm A_CLK] getNet] getName],\
         [format %.3f [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]] ns against a target of [format %.3f $target] ns."
+}
+
+# cfg_clk meets pix_clk in hdr_csr. Its small tree is delayed at the root until its mean
+# register arrival matches that of the pix_clk registers in hdr_csr, to spare hold buffers
+# on the crossings.
+for {set round 0} {$round < 3} {incr round} {
+    set pix_sum 0.0
+    set pix_count 0
+    foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+        if {[string match u_csr.* [get_full_name $pin]]} {
+            set pix_sum [expr {$pix_sum + [get_property $pin arrival_max_rise]}]
+            incr pix_count
+        }
+    }
+    set cfg_sum 0.0
+    set cfg_count 0
+    foreach pin [all_registers -clock cfg_clk -edge_triggered -clock_pins] {
+        set cfg_sum [expr {$cfg_sum + [get_property $pin arrival_max_rise]}]
+        incr cfg_count
+    }
+    set gap [expr {$pix_sum / $pix_count - $cfg_sum / $cfg_count}]
+    utl::info FLW 947 "cfg_clk registers [format %.3f [expr {$cfg_sum / $cfg_count}]] ns against\
+        [format %.3f [expr {$pix_sum / $pix_count}]] ns for the pix_clk registers of hdr_csr."
+    set count [expr {int($gap / $branch_step)}]
+    if {$count < 1} {
+        break
+    }
+    set roots {}
+    foreach iterm [[[[ord::get_db_block] findBTerm cfg_clk] getNet] getITerms] {
+        lappend roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    delay_clock_pins $roots sg13g2_buf_8 $count
+    estimate_parasitics -placement
 }
 
 repair_timing_helper
