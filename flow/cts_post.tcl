@@ -299,6 +299,11 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# The delay buffers land stacked on their pins. They are legalized before the repair, since
+# moving them afterwards shifted clock arrivals enough to reopen hold paths.
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
