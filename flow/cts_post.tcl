@@ -306,6 +306,12 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+
+# The hold buffers crowd the row channels, and their legalization moves some of them far
+# enough to reopen a few hold paths, so the repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
