@@ -6,3 +6,8 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The clock trunk and the upper levels of the trees stay on Metal4 and Metal5, where the
+# trunk's wide rule applies. Left free, the router put the trunk legs on Metal2 and Metal3,
+# and the merge registers arrived 1 ns later than the tree was built for.
+set_routing_layers -clock Metal4-Metal5
