@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set trunk_spacing 600
 
 # macro outlines and SRAM clock pins
@@ -21,6 +20,7 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
     set pin [[$inst findITerm A_CLK] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $um}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $um}]
     if {[string match u_align.* [$inst getName]]} {
         dict set srams east [$inst getName] $pin_x
         set east_left $left
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
             set chroma_top $top
         }
     } else {
-        dict set srams [expr {$bottom > 800 ? "row_high" : "row_low"}] [$inst getName] $pin_x
+        lappend row_pins [$inst getName] $pin_x $pin_y
         set column_right [expr {max([info exists column_right] ? $column_right : 0, $right)}]
         lappend row_edges $bottom $top
     }
@@ -140,7 +140,9 @@ dict set ::clock_taps east [trunk_leg east_tap $hub_net $hub_at \
 set channel_low [expr {([lindex $row_edges 1] + [lindex $row_edges 2]) / 2}]
 set channel_high [expr {([lindex $row_edges 5] + [lindex $row_edges 6]) / 2}]
 set channel_east [lindex $hub_at 1]
-set sram_pin_x [lindex [dict values [dict get $srams row_low]] 0]
+foreach {name sram_pin_x pin_y} $row_pins {
+    dict set srams [expr {abs($pin_y - $channel_low) < abs($pin_y - $channel_high) ? "row_low" : "row_high"}] $name $sram_pin_x
+}
 set east_pin_x [lindex [dict values [dict get $srams east]] 0]
 set sram_feeds [dict create \
     row_low [trunk_leg sram_row_low $hub_net $hub_at \

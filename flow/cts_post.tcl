@@ -221,9 +221,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -placement
 }
 
-# The builder balances each SRAM to the registers with a chain of delay buffers. The SRAM
-# clock pins climb their chains one buffer a round until they lead the registers' mean arrival
-# by SRAM_CLOCK_LEAD, which helps the read path and the input hold.
+# Each SRAM clock pin should lead the registers' mean arrival by SRAM_CLOCK_LEAD, which helps
+# the read path and the input hold. A late pin climbs its chain one buffer a round. The trunk
+# feeds reach the SRAMs well ahead of that, so an early pin gets delay buffers instead.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

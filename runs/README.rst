@@ -69,3 +69,13 @@ is standard-cell area without the six macros (900,614 um2).
      - 0 (router); deck not finished
      - 609,332
      - :doc:`03_first_routed`
+   * - clock trunk, stock tree against trunk
+     - a9fdb62 and 33f30e7
+     - global route
+     - -0.040 and +0.004 (after the route repair)
+     - -0.040 (one endpoint) and 0
+     - +0.031 and +0.032 (after the route repair)
+     - 0 and 0
+     - not run
+     - not recorded
+     - :doc:`04_clock_trunk`
