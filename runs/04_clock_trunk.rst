@@ -122,7 +122,7 @@ Results
      - 0.000 / 0.000 / +0.030, 294 hold buffers
    * - CTS runtime
      - 114 s on four threads
-     - 99 s on four threads before the second repair, 188 s on one thread
+     - 82 s on four threads
 
 Global route
 ------------
