@@ -79,3 +79,13 @@ is standard-cell area without the six macros (900,614 um2).
      -
      - 517,486 (synthesis)
      - :doc:`04_rtl_match`
+   * - clock trunk, stock tree against trunk
+     - a9fdb62 and 33f30e7
+     - global route
+     - -0.040 and +0.004 (after the route repair)
+     - -0.040 (one endpoint) and 0
+     - +0.031 and +0.032 (after the route repair)
+     - 0 and 0
+     - not run
+     - not recorded
+     - :doc:`05_clock_trunk`
