@@ -121,12 +121,12 @@ doc/figures/layout.png: $(FLOW_RESULTS)/6_final.odb flow/layout_figure.tcl
 	convert $(FLOW_OBJECTS)/layout_full.png -resize 1400x -colors 64 -strip $@
 
 # The whole sign-off and the project's own checks on the final layout. Every step runs,
-# and the target fails if any of them does.
+# and the target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOGS = $(FLOW_REPORTS)/signoff
 signoff: finish
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-tree-report CLOCK_TREE_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk routed-timing-report || status=1; \
