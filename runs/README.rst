@@ -89,3 +89,23 @@ is standard-cell area without the six macros (900,614 um2).
      - not run
      - not recorded
      - :doc:`05_clock_trunk`
+   * - run C, stock tree, one repair round on the routed database
+     - a9fdb62 and the first repair stage
+     - repaired routed database
+     - -0.084 (flow, router extraction)
+     - not read
+     - -0.056 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`06_routed_repair`
+   * - run D, RTL after the register clean-up, two repair rounds
+     - 139aeef
+     - final database, partial sign-off
+     - -1.091 (sign-off)
+     - -2.996 over 10 endpoints
+     - +0.060 (sign-off)
+     - 0
+     - 0 (router); deck not run
+     - not recorded
+     - :doc:`06_routed_repair`
