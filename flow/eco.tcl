@@ -29,7 +29,7 @@ proc report_eco {label} {
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
-        if {[$net isSpecial]} {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
             continue
         }
         set pins {}
@@ -45,7 +45,14 @@ proc net_signatures {block} {
 read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT).spef
 report_eco "Routed"
 
+# The clock tree and the trunk keep their cells and wiring. A second round once rerouted a
+# trunk net under its non-default rule and detailed routing stopped on it (DRT-0206).
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
 set before [net_signatures $block]
 set placed {}
 foreach inst [$block getInsts] {
@@ -56,6 +63,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
