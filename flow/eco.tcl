@@ -45,8 +45,7 @@ proc net_signatures {block} {
 read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT).spef
 report_eco "Routed"
 
-# The clock tree and the trunk keep their cells and wiring. A second round once rerouted a
-# trunk net under its non-default rule and detailed routing stopped on it (DRT-0206).
+# The clock tree and the trunk keep their cells and wiring during the repair.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -69,6 +68,11 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 0
+    }
+}
 
 # Cells that the repair neither added nor resized stay where they are, so few nets
 # lose their wires.
@@ -103,7 +107,9 @@ utl::info FLW 951 "$changed nets changed by the repair lose their wires."
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-if {[repair_antennas -iterations 3 -ratio_margin 10]} {
+# No ratio margin here: the trunk nets pass the rule but lie within 10% of it, and a diode
+# on a trunk net could not be routed again under its non-default rule.
+if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
