@@ -34,14 +34,14 @@ route: cts
 	$(ORFS) route
 	$(MAKE) --no-print-directory -f flow/flow.mk eco
 
-# Two rounds of repair with extracted parasitics on the routed database. The second
-# catches what the first round's new wires break, and its result stands in for the
-# router's own.
+# Repair with extracted parasitics on the routed database, whose result stands in for the
+# router's own. A second round stopped twice in detailed routing on a trunk net that it had
+# not touched (DRT-0206 on trunk_sram_east_1_net), so one round runs.
 eco: $(FLOW_OBJECTS)/eco.done
 
-$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_5_eco.odb
+$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
 define eco_round
@@ -55,9 +55,6 @@ endef
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl
 	$(call eco_round,5_3_fillcell,5_4_eco)
-
-$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_4_eco.odb
-	$(call eco_round,5_4_eco,5_5_eco)
 
 finish: route
 	$(ORFS) finish
