@@ -35,7 +35,7 @@ proc delay_clock_pins {pins master count} {
     set um [[ord::get_db_block] getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
         set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
-            -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] -buffer_name clock_delay -net_name clock_delay]
+            -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] -buffer_name clock_delay -net_name clock_delay_net]
         [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     }
 }
