@@ -129,10 +129,10 @@ class Netlist:
 def role(master):
     if re.match(r"sg13g2_sdf", master):
         return "flop"
+    if re.match(r"sg13g2_(buf_|dlygate)", master):
+        return "buffer"
     if re.match(r"sg13g2_dl", master):
         return "latch"
-    if re.match(r"sg13g2_buf_", master):
-        return "buffer"
     if re.match(r"sg13g2_inv_", master):
         return "inverter"
     return None
