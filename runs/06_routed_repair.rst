@@ -8,8 +8,9 @@ round extracts the routed database with the platform's RCX rules in a
 session of its own (``flow/extract.tcl``), runs ``repair_design``,
 ``repair_timing -setup`` and ``repair_timing -hold`` against that SPEF,
 legalizes only new and resized cells, takes the wires off every net whose
-pins changed, and routes those nets again. Two rounds run, and the second
-one's database replaces ``5_route.odb``. A round takes about nine minutes.
+pins changed, and routes those nets again. Run D had two rounds, and the last
+round's database replaces ``5_route.odb``. A round takes about nine
+minutes. Since run E (``07_clean_signoff``) one round runs.
 
 Extraction had to move out of the repair session. With the router's patches
 dropped by ``extract_parasitics``, the second detailed route stopped on the

@@ -109,3 +109,13 @@ is standard-cell area without the six macros (900,614 um2).
      - 0 (router); deck not run
      - not recorded
      - :doc:`06_routed_repair`
+   * - run E, clean ``make signoff``, designed trunk, one repair round
+     - 019cf9a, continued at a289092
+     - GDS, whole sign-off
+     - +0.080 (sign-off)
+     - 0
+     - +0.001 at fast, +0.268 at slow
+     - 0
+     - 0 (router before the repair); 3 M5.d on the final GDS
+     - 601,118
+     - :doc:`07_clean_signoff`
