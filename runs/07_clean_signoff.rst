@@ -5,21 +5,24 @@ Run E is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
 clone of 019cf9a into an empty build folder: the RTL after the register
 clean-up, the designed pix_clk trunk, the flow's 1.2 ns slew target and
 the repair stage on the routed database. It reached routing in about 45
-minutes. The repair stage then stopped twice, and each time the fix was
-committed, pulled into the same clone and ``make signoff`` started again,
-which redid only that stage (9a2f203, then a289092). The figures below are
-those of a289092, with one repair round on the routed database.
+minutes. The repair stage then stopped three times, and each time the fix
+was committed, pulled into the same clone and ``make signoff`` started
+again, which redid only that stage (16a7bb3, 9a2f203, then a289092). The
+figures below are those of a289092, with one repair round on the routed
+database.
 
-The two stops::
+The stops, in order::
 
-    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net trunk_east_tap_net
-    Error: trunk_sram_east_1_net 2 pin not visited #guides = 22
-    [ERROR DRT-0206] checkConnectivity error.
+    round 2 of 019cf9a:  Error: trunk_sram_east_1_net 2 pin not visited #guides = 22
+                         [ERROR DRT-0206] checkConnectivity error.
+    round 1 of 16a7bb3:  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net trunk_east_tap_net
+    round 2 of 9a2f203:  [ERROR DRT-0206] checkConnectivity error.   (the same net)
 
-The first came from antenna repair with a 10% ratio margin, which put
-diodes on trunk nets that pass the rule; the repair now has no margin. The
-second was the second repair round, whose detailed route found a trunk
-net already open; one round runs now.
+16a7bb3 kept clock nets out of the repair, and its antenna repair, with a
+10% ratio margin, then tried to put a diode on a trunk net that passes the
+rule. 9a2f203 dropped the margin. The second round still found
+``trunk_sram_east_1_net`` open after the first, so a289092 runs one round.
+As the routing check below shows, that first round had already opened it.
 
 Flow
 ----
