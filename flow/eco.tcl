@@ -107,8 +107,7 @@ utl::info FLW 951 "$changed nets changed by the repair lose their wires."
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-# No ratio margin here: the trunk nets pass the rule but lie within 10% of it, and the
-# repair must not put diodes on them.
+# No ratio margin here, since the trunk nets pass the rule but lie within 10% of it.
 if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 }
