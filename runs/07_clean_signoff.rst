@@ -122,12 +122,19 @@ delay cells (``sg13g2_dlygate4sd3_1``) for latches; with that fixed in
 
     scan shift PASS: 8 chains, 3714 flops
 
-DRC had not finished when these figures were taken. The front-end,
-back-end and well groups and extra groups 0 to 3 found no marker, extra
-group 5 found three M5.d markers at the trunk breaks (1,473.0, 685.8;
-1,450.4, 684.9; and 1,406.7, 685.8 um), and extra group 4 (latch-up rules,
-run flat on one core) was still running after 80 minutes. So the run has no
-verdict line yet, and ``runs/signoff.csv`` was not written.
+DRC took 91 minutes, most of it in the latch-up rules, run flat on one
+core. Only extra rule group 5 found markers, the three at the trunk breaks::
+
+    OPEN  drc          3 of 4 items passed, 5448 s
+            fail rule/M5.d: 3 of 'Min. Metal5 area (µm²) = 0.144' at (1473.12, 685.86) in pennon_hdr, (1450.56, 685.02) in pennon_hdr, (1406.88, 685.86) in pennon_hdr
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row pennon_hdr:record: remove the row
+            note: 14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pennon_hdr (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, antenna, power, ir, lvs, parasitics, slack, record; open: drc, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The slack and record checks failed only on stale rows of ``signoff/pending``,
+which are now removed. ``runs/signoff.csv`` is the file that this run wrote
+with ``--record``.
 
 Diagnosis
 ---------

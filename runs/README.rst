@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner
+One row per run that decided something. ``signoff.csv`` holds the main
+figures of the last whole sign-off run, written by ``make signoff
+SIGNOFF_ARGS=--record`` (run E). Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).

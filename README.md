@@ -18,7 +18,7 @@ two alignment macros at the east edge, the logic between and below them.
 
 The design is **not signed off**. The last `make signoff` (run E, see
 `runs/07_clean_signoff.rst`) started from a clean checkout and reached GDS
-and the verdict of every check but DRC, whose latch-up rule group was still running after 80 minutes when these figures were taken. Setup and hold pass in both
+and a whole sign-off verdict, `SIGNOFF FAIL pennon_hdr (not signed off): 14 passed`. Setup and hold pass in both
 modes at every corner. It misses routing, LVS and DRC (two trunk nets opened by
 the repair round on the routed database), two antenna nets, 12 slew and 2
 capacitance pins, and the clock-pin slew at typical on 5 pins. Seven checks
@@ -27,7 +27,7 @@ could not read the final netlist, where 112 clock delay buffers share their
 names with their output nets, and the same clash left 91 nets without full
 parasitics. On a copy of the database with only those nets renamed, all
 seven pass. Of the project's own scripts, the `alias_recursion` slack, the floorplan checks and the four-state simulation pass, and the pix_clk skew misses (0.647 ns against 0.6). All figures below come from run E, commit a289092,
-unless the row says otherwise. Later commits change the flow only where
+unless the row says otherwise, and `runs/signoff.csv` holds its main figures. Later commits change the flow only where
 `runs/07_clean_signoff.rst` says.
 
 | target | limit | run E | source |
@@ -40,7 +40,7 @@ unless the row says otherwise. Later commits change the flow only where
 | port-register skew, clock-pin slew | sign-off's bars | port skew passes; 507.63 ps at typical on 5 pins (fails) | sign-off |
 | slew, capacitance, fan-out | Liberty, and 8 | 12 slew and 2 capacitance pins over, fan-out passes | sign-off |
 | routing, antenna | clean | 2 open trunk nets, 3 Metal5 minimum-area markers; 2 antenna nets | sign-off |
-| DRC, LVS | clean | 3 M5.d markers at the trunk breaks, latch-up group unfinished; LVS fails on the 2 open nets | sign-off |
+| DRC, LVS | clean | 3 M5.d markers at the trunk breaks, nothing else; LVS fails on the 2 open nets | sign-off |
 | static IR drop | 3% per rail | not run on run E (netlist unreadable); 0.061% on a copy with the delay nets renamed | sign-off |
 | RTL and netlist | equal | rtl, equiv, structure, crossings and the final gate simulation could not read the netlist; all pass on a copy with the delay nets renamed | sign-off |
 | throughput | 1.0 pixel per cycle while short rows stream | 1.0 (`FIGURE pixels_per_cycle`) | bench `workload` |
