@@ -66,9 +66,17 @@ Samples go through these units, west to east on the die.
      - AXI4-Lite registers on ``cfg_clk`` and their shadows on ``pix_clk``
 
 The parameter ``FILTERS`` (2, 3 or 4) sets the number of luma filters. It
-changes area only; throughput and latency do not depend on it. The first
-synthesis set it to 2, which lands nearest the planned 31,000 cells (see
-``runs/``).
+changes area only, and throughput and latency do not depend on it. The first
+synthesis set it to 2, the setting nearest the first estimate of 31,000 cells
+as placed (see ``runs/``).
+
+The planned size is about 39,000 cells as placed at ``FILTERS = 2``. Run E
+had 40,894 cells after synthesis and 39,274 as routed, of which 5,624 are
+buffers and delay cells and 805 are ties. Without those the routed design has
+32,845 cells, close to the first estimate, so the difference is the clock
+tree, the repair buffers and the hold cells on the SRAM inputs. The sign-off
+limits hold synthesis to at most 62,000 cells, a ceiling and not the planned
+size.
 
 Frames and rows
 ---------------
@@ -590,11 +598,22 @@ the ``pix_clk`` tree where the two meet in ``hdr_csr``.
 Power grid
 ----------
 
-Metal1 rails follow the rows, Metal5 stripes run east to west over the cells
-and across each macro to reach its Metal4 supply pins, and TopMetal1 stripes
-run north to south and carry the block's VDD and VSS pins. TopMetal2 is left
-to the chip. The static drop stays at or under 3% on each rail with the block
-fed from its TopMetal1 pins. The block is flat, so the whole 3% is its own.
+The grid uses Metal1, Metal5 and TopMetal1, and TopMetal2 is left to the
+chip. Metal1 rails (0.44 um) follow the rows. TopMetal1 stripes run north to
+south, 5 um wide in VDD and VSS pairs at a 75.6 um pitch, and carry the
+block's VDD and VSS pins. Over the standard cells the rails are tied straight
+up to TopMetal1 by via stacks at every crossing. Over each SRAM, Metal5
+stripes run east to west, 2 um wide at a 20 um pitch, and cross the macro's
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in either orientation.
+
+The first plan also had Metal5 stripes east to west over the cells. They run
+parallel to the Metal1 rails, so they would add no crossing that the via
+stacks to TopMetal1 do not already give, and pdngen rejects such stripes
+between the rails (PDN-0179). They would also take Metal5 tracks from the
+signals and the clock trunk. Over the cells the grid therefore stops at
+Metal1 and TopMetal1. The static drop stays at or under 3% on each rail with
+the block fed from its TopMetal1 pins, and the block is flat, so the whole 3%
+is its own. Run E measured 0.061% (0.73 mV) at 38.6 mW.
 
 Scan and clock gating
 ---------------------

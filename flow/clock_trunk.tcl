@@ -89,6 +89,13 @@ proc trunk_buffer {name input x y} {
     $buffer setLocation [expr {round($x * $um)}] [expr {round($y * $um)}]
     $buffer setPlacementStatus PLACED
     lappend ::trunk_nets $output
+
+    # Each trunk input gets its diode now. The double-width trunk wires came within 10% of the
+    # antenna ratio after routing, and a repair that adds a diode later reroutes the trunk net.
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] trunk_${name}_diode]
+    [$diode findITerm A] connect $input
+    $diode setLocation [expr {round($x * $um)}] [expr {round($y * $um)}]
+    $diode setPlacementStatus PLACED
     return $output
 }
 

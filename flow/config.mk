@@ -36,12 +36,20 @@ export CAP_MARGIN = 25
 export SLEW_MARGIN = 25
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a pF unit, which reads as zero
-# and stops repair_design (RSZ-0169). The flow reads run-time copies with the 64 fF meant.
+# and stops repair_design (RSZ-0169). The flow reads run-time copies that hold the macro pins
+# below their limits: A_DOUT at 45 fF for the 64 fF meant, and the inputs at 0.45 ns for
+# 0.5952 ns. In run E two A_DOUT nets reached 76.67 fF and two A_DIN pins 0.65 ns after
+# routing, though the flow had repaired them with a 25% margin on the true limits.
 $(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance  : "0.045"/' \
+	    -e 's/max_transition *: *"0.5952" *;/max_transition : "0.45" ;/' $< > $@
 
-# floorplan: outline written by flow/floorplan.py after synthesis
+# floorplan
+# The outline was fixed at RTL freeze (a 3:2 die from 52% starting utilization). flow/floorplan.py
+# writes it with the core inside the margins and reports the utilization of each synthesis.
+export DIE_WIDTH_UM = 2048.67
+export DIE_HEIGHT_UM = 1365.78
 OUTLINE_MK = $(or $(WORK_HOME),.)/objects/$(FLOW_STEM)/outline.mk
 -include $(OUTLINE_MK)
 export MAKE_TRACKS = flow/make_tracks.tcl
@@ -74,6 +82,10 @@ export PLACE_DENSITY ?= 0.60
 # The detailed placement optimizer moves cells across the recursion fence, so it stays off.
 export ENABLE_DPO = 0
 export PRE_IO_PLACEMENT_TCL = flow/io_placement_pre.tcl
+# Registers within this many cells of an s_axis, m_axis or s_axil pin are placed at it.
+export PORT_REGISTER_DEPTH = 1
+export PORT_REGISTER_REACH_UM = 150
+export PRE_GLOBAL_PLACE_TCL = flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export SCAN_CHAINS = 8
 
@@ -87,7 +99,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -macro_clustering_size 8 -macro_clustering_max_diameter 400
 export SRAM_CLOCK_LEAD = 0.4
-export CLOCK_SKEW_TARGET = 0.5
+# Sign-off allows 0.6 ns of skew. Run E's tree was trimmed to 0.5 ns on placement estimates and
+# reached 0.647 ns on extracted parasitics, so the estimate is trimmed to 0.35 ns.
+export CLOCK_SKEW_TARGET = 0.35
+export CLOCK_LEAF_REACH_UM = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = constraints/pennon_hdr_flow.sdc constraints/pennon_hdr_flow_tree.sdc
 export PRE_CTS_TCL = flow/cts_pre.tcl
@@ -102,12 +117,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 
-# repair on the routed database (flow/eco.tcl), with margins for the difference between
-# the router's extraction and sign-off's corners
+# repair on the routed database (flow/eco.tcl), on parasitics extracted as sign-off extracts
+# them. Run E's round repaired hold to 0.05 ns, reached only -0.011 ns and left sign-off +0.001 ns,
+# so it now asks for the flow's own hold margin.
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 15
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
+export ECO_ANTENNA_MARGIN = 10
 
 # Decap cells next to routed Metal1 break M1.b, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -123,6 +140,6 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) flow/tie_share
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) flow/tie_share.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/tie_share.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) constraints/pennon_hdr_flow_tree.sdc
 $(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

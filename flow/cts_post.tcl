@@ -113,6 +113,66 @@ foreach net [$block getNets] {
     }
     utl::info FLW 943 "[$net getName] split from [llength $loads] loads into $index branches."
 }
+
+# Sink clusters that straddle a macro get their buffer legalized on one side of it, and the
+# sinks on the far side then hang on a wire of several hundred um (507 ps of clock slew at
+# typical in run E). On leaf nets, sinks beyond CLOCK_LEAF_REACH_UM of the driver get a buffer of their own.
+set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $net in $::trunk_nets} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set leaf 0
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {!$leaf || [llength $far] == 0} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set name far_[$net getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+}
+utl::info FLW 948 "$far_buffers clock nets gave their far sinks a buffer of their own."
 detailed_placement
 
 # SDC_FILE is no longer set at this stage, so the constraints come in under their own name.

@@ -9,13 +9,11 @@ foreach sdc $::env(CLOCK_TREE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# The router's own extraction stands in for sign-off's, which reads max RC at the slow
-# corner and min RC at the fast one, about 11% either side of nominal. The margins below
-# cover that difference. Extraction drops the router's patches from the wires, so the
-# routed database is extracted in a session of its own (flow/extract.tcl).
-proc read_parasitics {spef} {
+# Parasitics come from flow/extract.tcl, in a session of its own because extraction drops the
+# router's patches from the wires. It extracts as sign-off does, a file for each corner.
+proc read_parasitics {stem} {
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner ${stem}_$corner.spef
     }
 }
 
@@ -42,7 +40,7 @@ proc net_signatures {block} {
     return $signatures
 }
 
-read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT).spef
+read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT)
 report_eco "Routed"
 
 # The clock tree and the trunk keep their cells and wiring during the repair.
@@ -68,6 +66,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_eco "Repaired"
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 0
@@ -107,11 +106,19 @@ utl::info FLW 951 "$changed nets changed by the repair lose their wires."
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-# No ratio margin here, since the trunk nets pass the rule but lie within 10% of it.
-if {[repair_antennas]} {
+
+# New wires get diodes with a margin on the ratio, since sign-off found two nets of run E's
+# round at 201 and 286 against 200 after a single repair without one.
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 952 "Detailed routing of the repair left $violations violations."
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log]} {
+    utl::error FLW 953 "Antenna violations remain after the repair."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -119,9 +126,3 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_check.spef
-read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_check.spef
-report_eco "After repair"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core outline for pennon_hdr from the synthesized cell area."""
+"""Frozen die and core outline of pennon_hdr, with the starting utilization that the netlist gives."""
 
 import argparse
 import math
@@ -14,7 +14,6 @@ CORE_BOTTOM = 11.34
 MARGIN_X = 18.0
 MARGIN_Y = 12.0
 GRID = 0.02
-ASPECT = 1.5
 
 SCAN_TWINS = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -61,7 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stat", required=True, help="Yosys synth_stat.txt")
     parser.add_argument("--out", required=True, help="make fragment to write")
-    parser.add_argument("--utilization", type=float, default=0.52)
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die outline in um")
     parser.add_argument("--keep-buffers", action="store_true",
                         help="count synthesis buffers, which the floorplan normally removes")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
@@ -89,10 +89,9 @@ def main():
     if macro_area == 0:
         sys.exit(f"floorplan.py: no {macro_name} in {args.stat}")
 
-    # 3:2 die whose core, inside the margins, holds the cells at the target utilization
-    core_area = (cell_area + macro_area) / args.utilization
-    die_height = round((2 * MARGIN_Y + math.sqrt(core_area / ASPECT)) / GRID) * GRID
-    die_width = ASPECT * die_height
+    # The outline was fixed at RTL freeze, so the core follows from the die and the margins
+    # and only the utilization moves with the netlist.
+    die_width, die_height = args.die
     sites = math.floor((die_width - MARGIN_X - CORE_LEFT) / SITE_WIDTH + 1e-6)
     rows = math.floor((die_height - MARGIN_Y - CORE_BOTTOM) / ROW_HEIGHT + 1e-6)
     core_right = CORE_LEFT + sites * SITE_WIDTH

@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_WORK ?= build/flow
 FLOW_CONFIG = flow/config.mk
+DIE_WIDTH_UM = $(shell sed -n 's/^export DIE_WIDTH_UM *= *//p' $(FLOW_CONFIG))
+DIE_HEIGHT_UM = $(shell sed -n 's/^export DIE_HEIGHT_UM *= *//p' $(FLOW_CONFIG))
 FLOW_STEM = ihp-sg13g2/pennon_hdr/base
 FLOW_RESULTS = $(FLOW_WORK)/results/$(FLOW_STEM)
 FLOW_REPORTS = $(FLOW_WORK)/reports/$(FLOW_STEM)
@@ -20,7 +22,8 @@ synth:
 	$(ORFS) synth
 
 floorplan: synth
-	python3 flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt --out $(FLOW_OBJECTS)/outline.mk
+	python3 flow/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt --die $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) \
+	    --out $(FLOW_OBJECTS)/outline.mk
 	$(ORFS) floorplan
 
 place: floorplan
@@ -35,26 +38,38 @@ route: cts
 	$(MAKE) --no-print-directory -f flow/flow.mk eco
 
 # Repair with extracted parasitics on the routed database, whose result stands in for the
-# router's own. A second round stopped twice in detailed routing on a trunk net that it had
-# not touched (DRT-0206 on trunk_sram_east_1_net), so one round runs.
+# router's own. Each database is extracted first, which also finds any loaded net that is open.
+# The repair's detailed routing once left two trunk nets open without a marker, so such nets
+# are routed again from scratch, and make stops if the result is still open.
 eco: $(FLOW_OBJECTS)/eco.done
 
-$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_4_eco.odb
-	cp $< $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
-	touch $@
-
-define eco_round
-	rm -f $(FLOW_RESULTS)/$(2).odb $(FLOW_OBJECTS)/$(1).spef
-	EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null
-	test -s $(FLOW_OBJECTS)/$(1).spef
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
-	grep "FLW-095" $(FLOW_LOGS)/$(2).log
-	test -f $(FLOW_RESULTS)/$(2).odb
+define extract
+	EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null \
+	    || { tail -n 3 $(FLOW_LOGS)/$(1)_extract.log; false; }
 endef
 
+$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_4_eco.odb flow/extract.tcl flow/reroute.tcl
+	rm -f $(FLOW_RESULTS)/5_5_reroute.odb
+	if $(call extract,5_4_eco); then \
+	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	    cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	else \
+	    test -s $(FLOW_OBJECTS)/5_4_eco_opens.txt && \
+	    REROUTE_INPUT=5_4_eco REROUTE_OUTPUT=5_5_reroute $(ORFS) run RUN_SCRIPT=flow/reroute.tcl \
+	        RUN_LOG_NAME_STEM=5_5_reroute > /dev/null && \
+	    $(call extract,5_5_reroute) && \
+	    cp $(FLOW_RESULTS)/5_5_reroute.odb $(FLOW_RESULTS)/5_route.odb && \
+	    cp $(FLOW_RESULTS)/5_5_reroute.sdc $(FLOW_RESULTS)/5_route.sdc || exit 1; \
+	fi
+	touch $@
+
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl
-	$(call eco_round,5_3_fillcell,5_4_eco)
+	rm -f $@ $(FLOW_OBJECTS)/5_3_fillcell*.spef
+	$(call extract,5_3_fillcell)
+	ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	    || { grep "ERROR\|FLW-095" $(FLOW_LOGS)/5_4_eco.log; false; }
+	grep "FLW-095" $(FLOW_LOGS)/5_4_eco.log
+	test -f $@
 
 finish: route
 	$(ORFS) finish

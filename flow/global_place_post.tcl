@@ -5,6 +5,14 @@ set um [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set halo $::env(SRAM_HALO_UM)
 
+# port registers, held at their pins during global placement, legalize with the rest
+if {![info exists ::port_held] || [dict size $::port_held] == 0} {
+    utl::error FLW 961 "No port registers were held at their pins before global placement."
+}
+foreach inst [dict keys $::port_held] {
+    $inst setPlacementStatus PLACED
+}
+
 # The port whose clock reaches this net, through buffers, inverters and clock gates
 proc clock_root {net} {
     global clock_roots
@@ -384,6 +392,67 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::info FLW 933 "Scan chain $chain: [llength $flops] flops."
 }
 utl::info FLW 934 "Stitched $flop_count flops into $chains chains with $lockups lockup latches."
+
+# The scan enable reaches every flop and clock gate. Its tree is built here from clusters of
+# at most eight loads taken in order along the Hilbert curve, with a buffer at each cluster's
+# centre, so that no net of it spans the die. Left to repair_design, one buf_1 drove the ten
+# clock gates across the core and their SCE pins saw 2.6 ns.
+set items {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend items [list $iterm $x $y]
+    }
+}
+set level 0
+set tree_buffers 0
+while {[llength $items] > 8} {
+    set keyed {}
+    foreach item $items {
+        lassign $item iterm x y
+        lappend keyed [list [hilbert [expr {int(($x - [$core xMin]) * $scale)}] [expr {int(($y - [$core yMin]) * $scale)}]] $item]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set master [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 2)}]]
+    set parents {}
+    for {set first 0} {$first < [llength $keyed]} {incr first 8} {
+        set group [lrange $keyed $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            lassign [lindex $entry 1] iterm x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set buffer [new_cell $master scan_enable_${level}_[llength $parents] $x $y]
+        set net [odb::dbNet_create $block scan_enable_${level}_[llength $parents]_net]
+        [$buffer findITerm X] connect $net
+        foreach entry $group {
+            set iterm [lindex $entry 1 0]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        lappend parents [list [$buffer findITerm A] $x $y]
+        incr tree_buffers
+    }
+    set items $parents
+    incr level
+}
+foreach item $items {
+    set iterm [lindex $item 0]
+    if {[$iterm getNet] ne $enable_net} {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $enable_net
+    }
+}
+utl::info FLW 936 "Scan enable tree of $tree_buffers buffers in $level levels."
 
 # Detailed placement takes a partial blockage for a full one and cannot legalize the channels,
 # so the channel blockages go once global placement has used them. The halos stay.

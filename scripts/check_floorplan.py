@@ -65,9 +65,11 @@ def find_srams(block):
 
 def check_outline(block, settings, floorplan_block):
     die = block.getDieArea()
-    ratio = die.dx() / die.dy()
-    check(abs(ratio / 1.5 - 1) <= 0.001,
-          f"die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, aspect {ratio:.4f} (3:2 within 0.1%)")
+    width, height = float(settings["DIE_WIDTH_UM"]), float(settings["DIE_HEIGHT_UM"])
+    check(die.xMin() == 0 and die.yMin() == 0 and abs(um(block, die.dx()) - width) < 0.005
+          and abs(um(block, die.dy()) - height) < 0.005,
+          f"die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um ({um(block, die.dx()) * um(block, die.dy()):.0f} um2),"
+          f" frozen at {width:.2f} x {height:.2f} um")
 
     core = floorplan_block.getCoreArea()
     cells = macros = 0.0
@@ -222,6 +224,55 @@ def check_pins(block, settings, srams):
         check(not misplaced[group], f"{group} pins on the {edge} edge between {um(block, low):.0f} and"
               f" {um(block, high_limit):.0f} um" + (f": {misplaced[group][:4]}" if misplaced[group] else ""))
     check(not high, f"no port above {settings.get('MAX_ROUTING_LAYER')} ({high[:5]})")
+
+
+def port_cone(net, direction, depth, found, seen):
+    """Registers and gates from a port net, up to depth gates deep; buffers are passed for free."""
+    for iterm in net.getITerms():
+        if (direction == "INPUT") != iterm.isInputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if master.isBlock() or inst.getId() in seen:
+            continue
+        seen.add(inst.getId())
+        if master.isSequential():
+            found.append(inst)
+            continue
+        buffer = re.match(r"sg13g2_(buf|dlygate\w*)_", master.getName()) is not None
+        if not buffer and depth == 0:
+            continue
+        for other in inst.getITerms():
+            if other.getNet() is None or other.getSigType() in ("POWER", "GROUND"):
+                continue
+            if (direction == "INPUT" and other.isOutputSignal()) or (direction == "OUTPUT" and other.isInputSignal()):
+                port_cone(other.getNet(), direction, depth if buffer else depth - 1, found, seen)
+
+
+def check_port_registers(block, settings):
+    """Each port's first registers lie within PORT_REGISTER_REACH_UM of its pin."""
+    depth = int(settings["PORT_REGISTER_DEPTH"])
+    reach = float(settings["PORT_REGISTER_REACH_UM"])
+    for group in ("s_axis", "m_axis", "s_axil"):
+        registers = far = 0
+        worst = (0.0, "")
+        for bterm in block.getBTerms():
+            if not bterm.getName().startswith(group + "_") or not bterm.getBPins():
+                continue
+            pin = bterm.getBBox()
+            found = []
+            port_cone(bterm.getNet(), bterm.getIoType(), depth, found, set())
+            for inst in found:
+                x, y = inst.getLocation()
+                distance = um(block, abs(x - pin.xMin()) + abs(y - pin.yMin()))
+                registers += 1
+                if distance > reach:
+                    far += 1
+                if distance > worst[0]:
+                    worst = (distance, inst.getName())
+        check(registers > 0 and far == 0,
+              f"{group}: {registers} port registers, {far} beyond {reach:.0f} um of their pins"
+              f" (farthest {worst[0]:.0f} um, {worst[1]})")
 
 
 def check_layers(block, settings):
@@ -386,7 +437,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    for key in ("SRAM_HALO_UM", "ROW_CHANNEL_UM", "ALIGN_CHANNEL_UM", "SCAN_CHAINS", "MAX_ROUTING_LAYER"):
+    for key in ("DIE_WIDTH_UM", "DIE_HEIGHT_UM", "PORT_REGISTER_DEPTH", "PORT_REGISTER_REACH_UM", "SRAM_HALO_UM", "ROW_CHANNEL_UM", "ALIGN_CHANNEL_UM", "SCAN_CHAINS", "MAX_ROUTING_LAYER"):
         if key not in settings:
             sys.exit(f"check_floorplan: {key} missing from {args.config}")
     _, floorplan_block = load(args.floorplan)
@@ -398,6 +449,7 @@ def main():
     check_region(block, srams)
     check_pins(block, settings, srams)
     check_layers(block, settings)
+    check_port_registers(block, settings)
     check_scan(block, settings)
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1 if failures else 0)
