@@ -15,10 +15,8 @@ OKAY, SLVERR = 0, 2
 
 # upper bound on the output latency L assumed when spacing status reads after refused beats
 LATENCY_BOUND = 64
-# pixel cycles around a hardware event in which a status read or clear is not predicted
-EVENT_MARGIN = 16
-# pixel cycles after a shadow load in which the UPDATE clear may still be in flight
-ACK_WINDOW = 8
+# pixel cycles after a refused beat's tick in which a status read or clear is not predicted
+REFUSED_MARGIN = 16
 
 RESET_COEFF = [
     [32, 16, 0, 16, 8, 0, 0, 0, 0],
@@ -138,6 +136,7 @@ class Op:
     rmask: int = 0xFFFFFFFF
     expect: int = None     # scenario override of the read value
     effect: int = None
+    abandoned: bool = False  # cut off by cfg_rst_n before its last handshake
 
 
 @dataclass
@@ -173,7 +172,8 @@ class Block:
         self.cycle = first_edge - 1
         self.regs = reset_registers(filters)
         self.update = 0
-        self.update_settle = None
+        self.update_clear = None
+        self.update_cleared = None
         self.beats = []
         self.next_beat = 0
         self.last_accept = 0
@@ -181,19 +181,17 @@ class Block:
         self.outputs = []
         self.ready_trace = []
         self.events = []
-        self.changes = []
         self.frames = 0
         self.refuse_beats = set()
         self.pix_reset_a1 = None
         self.pix_reset_e2 = None
         self.cfg_reset_a2 = None
         self.cfg_idle = None
-        self.pending_clear = {}
         self.pending_set = {}
-        self.update_written = None
+        self.status_due = {}
+        self.status_reset = None
         self.log = []
         self.reset_pix()
-        self.status = 0
 
     # pix domain reset state
     def reset_pix(self):
@@ -222,6 +220,14 @@ class Block:
         if op.skew and not (op.kind == "write" or (op.kind == "write_read" and op.loose and op.skew > 0)):
             raise ValueError("only a plain write may skew its channels")
         op.effect = op.cycle + (2 * abs(op.skew) if op.kind == "write" else 0)
+        for other in list(self.ops):
+            if self.abandons(op, other):
+                other.abandoned = True
+                self.ops.remove(other)
+            if self.abandons(other, op):
+                op.abandoned = True
+        if op.abandoned:
+            return op
         self.ops.append(op)
         self.ops.sort(key=lambda o: o.effect)
         return op
@@ -250,11 +256,18 @@ class Block:
         return word
 
     def set_status(self, n, bit):
-        self.status |= 1 << bit
+        # the sticky bit is set on the edge after the event
+        if n + 1 <= self.cycle:
+            self.status |= 1 << bit
+        else:
+            self.status_due.setdefault(n + 1, set()).add(bit)
         self.events.append((n, bit))
 
-    def note_change(self, n, bit):
-        self.changes.append((n, bit))
+    @staticmethod
+    def abandons(reset, op):
+        # the master drops its valids at cfg_rst_n, so a handshake still to come never happens
+        return (reset.kind in ("cfg_reset", "both_reset") and op.kind in ("write", "read", "write_read")
+                and op.cycle < reset.cycle <= op.effect)
 
     # simulation
     def run_until(self, cycle):
@@ -270,29 +283,38 @@ class Block:
     def step(self):
         n = self.cycle + 1
         self.cycle = n
+
+        # the replay state ends on edge replay_end, so a read on the next edge sees WAIT
+        if self.mode == REPLAY and n > self.replay_end:
+            self.mode = WAIT
+
         word_before = self.status_word()
         update_before = self.update
         regs_before = dict(self.regs)
 
-        # UPDATE clears once the acknowledge has crossed
-        if self.update_settle is not None and n >= self.update_settle:
+        # UPDATE clears on the first cfg_clk edge after a shadow load
+        if self.update_clear == n:
             self.update = 0
-            self.update_settle = None
+            self.update_clear = None
+            self.update_cleared = n
 
         # ready trace
         ready = self.tready(n)
         if not self.ready_trace or self.ready_trace[-1][1] != ready:
             self.ready_trace.append((n, ready))
 
+        # A STATUS clear written on this edge removes what the register held before it, and a
+        # bit that the hardware sets on this edge (an event on the last one) survives.
+        for op in self.ops:
+            if op.effect == n and op.kind in ("write", "write_read") and op.addr & 0xFC == 0x04 and op.strobe & 1:
+                self.status &= ~(op.data & 0x7F)
         in_reset = self.pix_reset_a1 is not None and self.pix_reset_a1 < n <= self.pix_reset_e2 - 1
+        due = self.status_due.pop(n, set())
         if not in_reset:
-            for bit in self.pending_clear.pop(n, []):
-                self.status &= ~(1 << bit)
+            for bit in due:
+                self.status |= 1 << bit
             for bit in self.pending_set.pop(n, []):
                 self.set_status(n, bit)
-            if self.mode == REPLAY and n > self.replay_end:
-                self.mode = WAIT
-                self.note_change(n, FRAME_OPEN_BIT)
             if self.pad is not None and self.pad["next"] == n:
                 self.pad_tick(n)
 
@@ -311,6 +333,9 @@ class Block:
 
         if self.pix_reset_a1 == n:
             self.pix_reset_edge(n)
+        if self.status_reset == n:
+            self.status = 0
+            self.status_reset = None
         if self.cfg_reset_a2 == n:
             self.cfg_reset_edge(n)
 
@@ -361,10 +386,6 @@ class Block:
         discard = {"discard": True}
         if self.mode == WAIT:
             if beat.sof:
-                if update_before is None:
-                    raise Ambiguous(f"start of frame at {n} while UPDATE is unknown")
-                if self.update_written is not None and n - self.update_written < 8:
-                    raise Ambiguous(f"start of frame at {n} just after UPDATE was set")
                 if update_before:
                     self.load_shadows(n, regs_before)
                     self.start_frame(n, beat)
@@ -398,25 +419,18 @@ class Block:
 
     def load_shadows(self, n, regs_before):
         self.shadow = decode(regs_before, self.filters)
-        if not self.configured:
-            self.note_change(n, CONFIGURED_BIT)
         self.configured = True
-        self.update = None
-        self.update_settle = n + ACK_WINDOW
+        self.update_clear = n + 1 if n % 2 == 0 else n + 2
         self.log.append((n, "shadow load"))
 
     def start_frame(self, n, beat):
         if beat.short:
             self.set_status(n, ORDER)
             self.drop = True
-            if self.mode != WAIT:
-                self.note_change(n, FRAME_OPEN_BIT)
             self.mode = WAIT
             self.frame = None
             self.row = {"discard": True}
             return
-        if self.mode == WAIT:
-            self.note_change(n, FRAME_OPEN_BIT)
         self.mode = ROWS
         self.drop = False
         self.frames += 1
@@ -472,32 +486,29 @@ class Block:
 
     # resets
     def pix_reset_edge(self, n):
+        """Edge a1: frame state and CONFIGURED read as reset from a2, the sticky bits from a2 + 1."""
         lost = [b for b in self.outputs if b.tick > n]
         self.outputs = [b for b in self.outputs if b.tick <= n]
         if lost:
             self.log.append((n, f"pix reset drops {len(lost)} scheduled beats"))
-        if self.update_settle is not None:
-            self.update = None
-            self.update_settle = None
-        if self.configured:
-            self.note_change(n, CONFIGURED_BIT)
-        if self.mode != WAIT:
-            self.note_change(n, FRAME_OPEN_BIT)
-        for bit in range(7):
-            if self.status & (1 << bit):
-                self.note_change(n, bit)
+        # the acknowledge clears on a2, so UPDATE only clears if cfg_clk has an edge by then
+        if self.update_clear is not None and self.update_clear > n + 1:
+            self.update_clear = None
         if any(cycle > n for cycle in self.pending_set) or any(b.refuse for b in lost):
             raise Ambiguous(f"pix reset at {n} cuts off a refused beat")
         if any(b.refuse for b in self.outputs if b.tick > n - LATENCY_BOUND):
             raise Ambiguous(f"pix reset at {n} may cut off a refused beat")
+        status = self.status
         self.reset_pix()
-        self.pending_clear = {}
+        self.status = status
+        self.status_due = {}
+        self.status_reset = n + 1
         self.log.append((n, "pix reset"))
 
     def cfg_reset_edge(self, n):
         self.regs = reset_registers(self.filters)
         self.update = 0
-        self.update_settle = None
+        self.update_clear = None
         self.log.append((n, "cfg reset"))
 
     # configuration ops
@@ -509,9 +520,6 @@ class Block:
             a0 = n if n % 2 == 1 else n + 1
             self.cfg_reset_a2 = a0 + 4
             self.cfg_idle = (n, a0 + 2 * op.length + 6)
-            for other in self.ops:
-                if other.kind in ("write", "read", "write_read") and other.cycle < n <= other.effect:
-                    raise Ambiguous(f"cfg_rst_n at {n} abandons a handshake still to come")
         if op.kind in ("pix_reset", "scan_reset", "cfg_reset", "both_reset", "end"):
             return
         if self.cfg_idle and self.cfg_idle[0] <= op.cycle < self.cfg_idle[1]:
@@ -523,66 +531,48 @@ class Block:
             elif not op.loose:
                 op.rmask &= mask
         if op.kind in ("write", "write_read"):
-            op.bresp = self.write(n, op.addr, op.data, op.strobe, op.loose)
+            op.bresp = self.write(n, op.addr, op.data, op.strobe, op.loose, update_before)
 
-    def uncertain_bits(self, n, before, sets_only=False):
+    def uncertain_bits(self, n):
+        # REFUSED follows the output latency L, which the vectors do not assume
         mask = 0
         for cycle, bit in self.events:
-            window = LATENCY_BOUND + EVENT_MARGIN if bit == REFUSED else EVENT_MARGIN
-            if cycle <= n + 2 and cycle >= n - window - before:
-                mask |= 1 << bit
-        if sets_only:
-            return mask
-        for cycle, bit in self.changes:
-            if n - EVENT_MARGIN - before <= cycle <= n + 2:
+            if bit == REFUSED and n - LATENCY_BOUND - REFUSED_MARGIN <= cycle <= n + 2:
                 mask |= 1 << bit
         return mask
 
     def read(self, n, addr, word_before, update_before):
         addr &= 0xFC
         if addr == 0x00:
-            if update_before is None:
-                return 0, OKAY, 0xFFFFFFFE
             return update_before, OKAY, 0xFFFFFFFF
         if addr == 0x04:
-            return word_before, OKAY, 0xFFFFFFFF & ~self.uncertain_bits(n, 0)
+            return word_before, OKAY, 0xFFFFFFFF & ~self.uncertain_bits(n)
         if addr == 0x24:
             return self.filters, OKAY, 0xFFFFFFFF
         if register_bits(addr, self.filters) is not None:
             return self.regs[addr], OKAY, 0xFFFFFFFF
         return 0, SLVERR, 0xFFFFFFFF
 
-    def write(self, n, addr, data, strobe, loose=False):
+    def write(self, n, addr, data, strobe, loose, update_before):
         addr &= 0xFC
         lanes = 0
         for b in range(4):
             if strobe >> b & 1:
                 lanes |= 0xFF << (8 * b)
         if addr == 0x00:
-            if strobe & 1 and data & 1:
-                if self.update is None and self.update_settle is not None:
-                    raise Ambiguous(f"UPDATE written at {n} while a load acknowledge is in flight")
-                if self.update != 1:
-                    self.update_written = n
+            # the clear of a shadow load wins over a write on its own edge
+            if strobe & 1 and data & 1 and self.update_cleared != n:
                 self.update = 1
-                self.update_settle = None
             return OKAY
         if addr == 0x04:
-            if strobe & 1:
-                bits = [b for b in range(7) if data >> b & 1]
-                if not loose:
-                    racing = self.uncertain_bits(n, 0, sets_only=True) & sum(1 << b for b in bits)
-                    if racing:
-                        raise Ambiguous(f"STATUS clear at {n} races hardware bits {racing:#x}")
-                for edge in (n + 1, n + 2):
-                    self.pending_clear.setdefault(edge, []).extend(bits)
+            # the clear itself is applied at the start of the edge, in step()
+            if strobe & 1 and not loose and self.uncertain_bits(n) & data:
+                raise Ambiguous(f"STATUS clear at {n} races a refused beat")
             return OKAY
         bits = register_bits(addr, self.filters)
         if bits is None:
             return SLVERR
-        if self.update is None:
-            raise Ambiguous(f"configuration write at {n} while UPDATE is unknown")
-        if self.update:
+        if update_before:
             return SLVERR
         value = ((self.regs[addr] & ~lanes) | (data & lanes)) & bits
         if addr == 0x08:
