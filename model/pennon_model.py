@@ -36,6 +36,11 @@ REGISTER_BITS = {
 }
 
 
+def update_clear_edge(load):
+    """cfg_clk edge on which UPDATE clears after a shadow load on pix_clk edge load."""
+    return load + 1 if load % 2 == 0 else load + 2
+
+
 class Ambiguous(Exception):
     """The specification leaves the outcome of this stimulus open."""
 
@@ -420,7 +425,7 @@ class Block:
     def load_shadows(self, n, regs_before):
         self.shadow = decode(regs_before, self.filters)
         self.configured = True
-        self.update_clear = n + 1 if n % 2 == 0 else n + 2
+        self.update_clear = update_clear_edge(n)
         self.log.append((n, "shadow load"))
 
     def start_frame(self, n, beat):
