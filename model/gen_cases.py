@@ -742,6 +742,51 @@ def run_pix_reset(c):
     small_frame(c, second, "edges")
     c.settle()
     c.check_status()
+
+    # STATUS read on the edges around a pix_rst_n in an open frame, with EXTRA set: up to a1 it
+    # returns the state before the reset, on a2 CONFIGURED and FRAME_OPEN read 0 while the
+    # sticky bits still hold, and from a2 + 1 it reads 0
+    for offset in range(-2, 3):
+        c.row(long_img[1], 0, start=c.next_start(20))
+        c.settle()
+        start = c.next_start(20)
+        at = start + 34
+        at += (at + 2 + offset + 1) % 2
+        c.op("read", at=at + 2 + offset, run=False, addr=STATUS)
+        c.op("pix_reset", at=at, run=False, length=4)
+        c.row(long_img[0], 0, sof=True, start=start)
+        c.settle()
+        c.read(STATUS)
+        c.write(CONTROL, 1)
+        small_frame(c, second)
+        c.settle()
+        c.check_status()
+
+    # Accesses on e3 of pix_rst_n, with e3 on a cfg_clk edge and between two. A STATUS read on
+    # the first cfg_clk edge from e3 returns the reset state, and a start of frame on e3 with
+    # UPDATE written during the reset loads, with CONFIGURED read 1 from the edge after. UPDATE
+    # written on e3 itself comes too late for a start of frame on the same edge.
+    for parity, update_on_e3 in ((0, False), (1, False), (0, True)):
+        at = max(c.op_free, c.now + 2) + 20
+        at += (at + 7 + parity + 1) % 2
+        e3 = at + 7
+        if update_on_e3:
+            c.op("pix_reset", at=at, run=False, length=4)
+            c.op("write", at=e3, run=False, addr=CONTROL, data=1)
+        else:
+            c.write(CONTROL, 1)
+            c.op("pix_reset", at=at, run=False, length=4)
+            c.op("read", at=cfg_edge(e3), run=False, addr=STATUS)
+        first = len(c.m.beats)
+        small_frame(c, second, start=e3)
+        assert c.m.beats[first].accepted == e3
+        c.settle()
+        c.check_status()
+        c.read(CONTROL)
+        if c.m.update:
+            small_frame(c, second)
+            c.settle()
+            c.check_status()
     c.finish()
 
 
@@ -779,6 +824,33 @@ def run_cfg_reset(c):
     c.wait(40)
     c.program(cfg)
     small_frame(c, cfg, "edges")
+    c.settle()
+
+    # cfg_rst_n after the write address of a STATUS clear and before its data: the master
+    # abandons the write, so EXTRA stays set
+    c.row(long_img[0], 0, start=c.next_start(20))
+    c.settle()
+    at = cfg_edge(max(c.op_free, c.now + 2))
+    c.op("write", at=at, run=False, addr=STATUS, data=0x7F, skew=3)
+    c.op("cfg_reset", at=at + 2, run=False, length=4)
+    e3 = at + 2 + 2 * 4 + 6
+
+    # on e3 a write with AW and W together and a start of frame, which runs on the old shadows
+    c.op("write", at=e3, run=False, addr=RATIO, data=77)
+    small_frame(c, cfg, "ramp", start=e3)
+    c.settle()
+    c.read(RATIO)
+    c.check_status()
+
+    # on e3 of a second reset the write address of a write whose data follows two edges later
+    at = cfg_edge(max(c.op_free, c.now + 2))
+    c.op("cfg_reset", at=at, run=False, length=4)
+    e3 = at + 2 * 4 + 6
+    c.op("write", at=e3, run=False, addr=LEVELS, data=0x0FFF0011, skew=2)
+    c.m.run_until(e3 + 20)
+    c.read(LEVELS)
+    c.program(cfg)
+    small_frame(c, cfg, "patch")
     c.finish()
 
 
@@ -805,15 +877,33 @@ def run_reset_sweep(c):
         c.settle()
         c.check_status()
 
-    # pix_rst_n swept over a shadow load
+    # pix_rst_n swept over a shadow load on edges of both parities. UPDATE stays set only when
+    # a1 is the load's edge and cfg_clk has none on a2, since the acknowledge clears on a2.
+    for offset in range(-3, 9):
+        for parity in (0, 1):
+            c.write(CONTROL, 1)
+            start = c.next_start(20)
+            start += (start + parity) % 2
+            c.op("pix_reset", at=start + offset, run=False, length=4)
+            small_frame(c, cfg_a, start=start)
+            c.settle()
+            c.read(CONTROL)
+            c.read(STATUS)
+            c.write(CONTROL, 1)
+            small_frame(c, cfg_a)
+            c.settle()
+            c.check_status()
+
+    # both resets swept over a shadow load
     for offset in range(-3, 9):
         c.write(CONTROL, 1)
         start = c.next_start(20)
-        c.op("pix_reset", at=start + offset, run=False, length=4)
+        c.op("both_reset", at=start + offset, run=False, length=4)
         small_frame(c, cfg_a, start=start)
         c.settle()
-        c.read(STATUS)
-        c.write(CONTROL, 1)
+        c.read(CONTROL)
+        c.check_status()
+        c.program(cfg_a)
         small_frame(c, cfg_a)
         c.settle()
         c.check_status()
@@ -833,8 +923,8 @@ def run_reset_sweep(c):
         c.settle()
         c.check_status()
 
-    # both resets swept over a STATUS clear
-    for kind, offsets in (("pix_reset", range(-2, 4)), ("cfg_reset", range(1, 5))):
+    # each reset alone and both together swept over a STATUS clear
+    for kind, offsets in (("pix_reset", range(-2, 4)), ("cfg_reset", range(1, 5)), ("both_reset", range(1, 5))):
         for offset in offsets:
             start = c.next_start()
             c.row([100] * 8, 1, start=start)
@@ -843,7 +933,7 @@ def run_reset_sweep(c):
             c.op(kind, at=clear.cycle + offset, run=False, length=4)
             c.settle(40)
             c.read(STATUS)
-            if kind == "cfg_reset":
+            if kind != "pix_reset":
                 c.program(cfg_a, update=False)
             c.write(CONTROL, 1)
             small_frame(c, cfg_a)
