@@ -66,6 +66,7 @@
       "+test=pix_reset",
       "+test=cfg_reset",
       "+test=reset_sweep",
+      "+test=reset_start +pix_reset_edges=4 +verilator+rand+reset+2",
       "+test=blanking"
     ]
   },

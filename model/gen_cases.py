@@ -942,6 +942,59 @@ def run_reset_sweep(c):
     c.finish()
 
 
+def run_reset_start(c):
+    # The bench starts this run from random flop and memory contents (+verilator+rand+reset+2),
+    # and both resets last their minimum length of four edges from time 0, so every output
+    # below is that of a clean start.
+    cfg = random_fields(c.rng, width=32, height=6)
+    long_img, short_img = random_images(c.rng, cfg)
+
+    # a start of frame on e3 of the first pix_rst_n finds no configuration
+    c.frame(long_img, short_img, start=c.m.pix_reset_e2 + 1)
+    c.settle()
+    c.check_status()
+    c.program(cfg)
+    for kind in ("zone", "noise"):
+        small_frame(c, cfg, kind)
+    c.settle()
+    c.check_status()
+
+    # both resets after the first two rows of a frame, then on e3 of each a start of frame,
+    # which finds no configuration, and the first write of a new set
+    second = random_fields(c.rng, width=24, height=5)
+    start = c.next_start()
+    c.frame(long_img, short_img, start=start, rows=range(1))
+    at = c.now + 3
+    c.op("both_reset", at=at, run=False, length=4)
+    pix_e3 = at + 4 + 3
+    cfg_e3 = cfg_edge(at) + 2 * 4 + 6
+    size, word = register_words(second)[0]
+    c.op("write", at=cfg_e3, run=False, addr=size, data=word)
+    first = len(c.m.beats)
+    small_frame(c, second, start=pix_e3)
+    assert c.m.beats[first].accepted == pix_e3
+    c.settle()
+    c.check_status()
+    c.program(second)
+    small_frame(c, second, "edges")
+    c.settle()
+    c.check_status()
+
+    # each reset alone at its minimum length in the middle of a frame
+    for kind in ("pix_reset", "cfg_reset"):
+        start = c.next_start()
+        long_img, short_img = random_images(c.rng, second)
+        c.op(kind, at=start + 150 + c.rng.randrange(40), run=False, length=4)
+        c.frame(long_img, short_img, start=start)
+        c.settle()
+        c.check_status()
+        c.program(second)
+        small_frame(c, second, "patch")
+        c.settle()
+        c.check_status()
+    c.finish()
+
+
 def run_blanking(c):
     cfg = fields(width=16, height=4)
     c.program(cfg)
@@ -1004,18 +1057,20 @@ def run_blanking(c):
     c.finish()
 
 
+# run, seed, pix_clk edges of the first pix_rst_n (the bench's +pix_reset_edges)
 RUNS = {
-    "workload": (run_workload, 11),
-    "random_a": (run_random, 21),
-    "random_b": (run_random, 22),
-    "errors": (run_errors, 31),
-    "update": (run_update, 41),
-    "regmap": (run_regmap, 51),
-    "refused": (run_refused, 61),
-    "pix_reset": (run_pix_reset, 71),
-    "cfg_reset": (run_cfg_reset, 81),
-    "reset_sweep": (run_reset_sweep, 91),
-    "blanking": (run_blanking, 101),
+    "workload": (run_workload, 11, PIX_RESET_EDGES),
+    "random_a": (run_random, 21, PIX_RESET_EDGES),
+    "random_b": (run_random, 22, PIX_RESET_EDGES),
+    "errors": (run_errors, 31, PIX_RESET_EDGES),
+    "update": (run_update, 41, PIX_RESET_EDGES),
+    "regmap": (run_regmap, 51, PIX_RESET_EDGES),
+    "refused": (run_refused, 61, PIX_RESET_EDGES),
+    "pix_reset": (run_pix_reset, 71, PIX_RESET_EDGES),
+    "cfg_reset": (run_cfg_reset, 81, PIX_RESET_EDGES),
+    "reset_sweep": (run_reset_sweep, 91, PIX_RESET_EDGES),
+    "reset_start": (run_reset_start, 111, 4),
+    "blanking": (run_blanking, 101, PIX_RESET_EDGES),
 }
 
 
@@ -1078,8 +1133,8 @@ def cfg_records(case):
 
 
 def build(name, filters):
-    run, seed = RUNS[name]
-    case = Case(name, filters, seed)
+    run, seed, pix_reset_edges = RUNS[name]
+    case = Case(name, filters, seed, pix_reset_edges)
     run(case)
     return case
 

@@ -67,6 +67,7 @@ module tb_axil_master (
     logic         info_pending;
 
     // reset timing, in pix_clk edges
+    int unsigned  first_pix_edges;
     int unsigned  pix_release;
     logic         pix_release_pending;
     int unsigned  scan_release;
@@ -127,7 +128,9 @@ module tb_axil_master (
         wait_b = 0;
         wait_r = 0;
         info_pending = 1'b1;
-        pix_release = 9;
+        if (!$value$plusargs("pix_reset_edges=%d", first_pix_edges))
+            first_pix_edges = 8;
+        pix_release = first_pix_edges + 1;
         pix_release_pending = 1'b1;
         cfg_a1 = 3;
         cfg_e2 = 13;
@@ -219,7 +222,7 @@ module tb_axil_master (
 
         cfg_edge_next = (cycle + 1) % 2 == 1;
 
-        // initial reset release before edge 9
+        // initial reset release, before edge 9 unless +pix_reset_edges shortens it
         if (pix_release_pending && cycle + 1 == pix_release) begin
             pix_rst_n = 1'b1;
             pix_release_pending = 1'b0;
