@@ -327,48 +327,46 @@ Writes that are refused
   outside 2 to 320 or ``HEIGHT`` outside 4 to 2047 is refused with
   ``SLVERR`` and changes nothing.
 
-Requests that meet
-~~~~~~~~~~~~~~~~~~
+Status timing
+~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+Each sticky bit of ``STATUS`` is set on the ``pix_clk`` edge after its event.
+The event is the edge that accepts the sensor beat which raises the error (the
+first beat of the row, or for ``LENGTH`` the beat that ends the row), or for
+``REFUSED`` the edge on which ``m_axis_tready`` is low under a beat. A read
+whose address handshake is on edge ``r`` therefore returns the events of edges
+up to ``r - 2``. ``CONFIGURED`` and ``FRAME_OPEN`` change on the edge of the
+shadow load, the start of frame or the last replay cycle itself, so a read on
+edge ``r`` returns the frame state that a first beat on edge ``r`` meets.
 
-   * - case
-     - outcome
-   * - a write and a read of one address on the same ``cfg_clk`` edge
-     - the read returns the value from before the write
-   * - a write of 1 to a ``STATUS`` bit and a hardware set of that bit
-     - the write clears the bit as it stood before the write's edge; a set on that edge or on either of the next two ``pix_clk`` edges survives
-   * - a write of 1 to ``UPDATE`` while it is set, or on the edge where the shadow load clears it
-     - no effect; the clear wins, and the configuration cannot have changed since ``UPDATE`` was set
-   * - a start of frame while ``UPDATE`` is set and the frame state is ``WAIT``
-     - the shadows load on the edge that accepts the beat, from the registers as they stand in that cycle, and the whole frame uses them
-   * - a start of frame during the replay
-     - ``REPLAY_SOF``, the row and the rest of that frame are discarded, the replay finishes
-   * - a start of frame in ``ROWS``
-     - ``EARLY_SOF``, the open frame is abandoned, the new frame starts without loading the shadows
-   * - a write and a read of an alignment macro in one cycle
-     - cannot happen: the macros are written on long rows and read on short rows
-   * - a read and a write of one row-buffer macro for the same five columns
-     - the read of the oldest row's word comes first, on a different cycle
-   * - ``STATUS`` read on the edge where the hardware sets a bit
-     - the read returns the value from before that edge
+A write of 1 to a sticky bit that takes place on edge ``w`` clears what the
+register held before ``w``, which is the events up to ``w - 2``. An event on
+``w - 1`` or later leaves the bit set, whether or not it was set before. For
+example, a row without a start of frame accepted in ``WAIT`` on edge 101 sets
+``EXTRA`` on edge 102. Reads on edges 101 and 103 return it clear and set, and
+a clear on edge 103 removes it while one on edge 101 leaves it set.
 
 Shadow handshake
 ~~~~~~~~~~~~~~~~
 
-``UPDATE`` is a ``cfg_clk`` register read directly by the ``pix_clk`` domain.
-When a start of frame loads the shadows, the ``pix_clk`` domain raises an
-acknowledge and holds it until it sees ``UPDATE`` low; ``cfg_clk`` clears
-``UPDATE`` on the first of its edges that sees the acknowledge. The shadows
-are copied on the same edge that decides the load, so ``UPDATE`` and the
-registers it guards are always seen together: a ``cfg_rst_n`` that clears
-them both can only make a start of frame find the old shadows or load the
-complete set written before the reset, never the reset values with a
-pending ``UPDATE``. A ``STATUS``
-clear is a ``cfg_clk`` register that is high for one ``cfg_clk`` cycle, so
-the ``pix_clk`` domain sees it on two of its edges. Both crossings are
-levels or last two ``pix_clk`` cycles, as the divided clock needs.
+``UPDATE`` is a ``cfg_clk`` register read directly by the ``pix_clk`` domain,
+so a start of frame on edge ``s`` finds it set when it was written on an edge
+before ``s``. When a start of frame loads the shadows on edge ``n``, the
+``pix_clk`` domain raises an acknowledge on that edge and holds it until it
+sees ``UPDATE`` low. ``cfg_clk`` clears ``UPDATE`` on its first edge after
+``n``, which is ``n + 1`` for an even ``n`` and ``n + 2`` for an odd one, with
+``cfg_clk`` rising on the odd edges. A read up to that edge returns 1, a
+configuration write up to that edge is refused, and a write of 1 to ``UPDATE``
+on that edge is lost, while one on the next ``cfg_clk`` edge sets it again.
+
+The shadows are copied on the same edge that decides the load, so ``UPDATE``
+and the registers it guards are always seen together. A ``cfg_rst_n`` that
+clears them both can only make a start of frame find the old shadows or load
+the complete set written before the reset, never the reset values with a
+pending ``UPDATE``. A ``STATUS`` clear is a ``cfg_clk`` register that is high
+for one ``cfg_clk`` cycle, so the ``pix_clk`` domain sees it on two of its
+edges. Both crossings are levels or last two ``pix_clk`` cycles, as the
+divided clock needs.
 
 Resets
 ------
@@ -384,8 +382,8 @@ the first rising edge of the domain's clock that samples its reset low, and
      - ``pix_rst_n``
      - ``cfg_rst_n``
    * - minimum length
-     - 4 ``pix_clk`` rising edges
-     - 4 ``cfg_clk`` rising edges (8 ``pix_clk`` cycles)
+     - given with its reason in :doc:`specification`, Clocks and resets
+     - as for ``pix_rst_n``, in edges of ``cfg_clk``
    * - synchronized reset low
      - after ``a1`` until after ``e1``
      - after ``a1`` until after ``e1``
@@ -417,3 +415,113 @@ clock edge. ``cfg_rst_n`` also resets the SoC's AXI4-Lite master, so a
 transaction outstanding when it is asserted is abandoned on both sides.
 The raw resets reach only the synchronizers, except in scan mode, where
 ``test_mode`` routes them straight to the logic.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or
+resource, with the bench run (``+test=NAME``) that checks it. Edges are
+``pix_clk`` rising edges, and ``cfg_clk`` rises on the odd ones. Edges ``a1``,
+``a2`` and ``e3`` of a reset are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - case
+     - outcome
+     - run
+   * - a write and a read of one register on the same ``cfg_clk`` edge
+     - the read returns the value from before the write
+     - ``regmap`` (``RATIO``, ``KNEE``, an unmapped address), ``refused``
+       (``STATUS``)
+   * - ``AW`` and ``W`` on one edge, or on different edges
+     - the write takes place on the edge of the later handshake, and whatever
+       depends on it (a start of frame finding ``UPDATE``, a ``STATUS`` clear)
+       counts from that edge; ``awready`` and ``wready`` follow the slave rules
+       above on every edge
+     - ``regmap`` (``W`` two edges after ``AW``, ``AW`` three after ``W``),
+       ``update`` and ``errors`` (``UPDATE`` and ``STATUS`` writes with one
+       channel two edges late)
+   * - a configuration write while ``UPDATE`` is set
+     - refused with ``SLVERR``, nothing changes; after a shadow load
+       ``UPDATE`` counts as set up to and including the edge that clears it
+     - ``update``
+   * - a write of 1 to ``UPDATE`` while it is set, or on the edge where the
+       shadow load clears it
+     - no effect; a write on the next ``cfg_clk`` edge sets ``UPDATE`` again,
+       and the next start of frame in ``WAIT`` loads
+     - ``update``
+   * - ``UPDATE`` written on edge ``w`` and a start of frame in ``WAIT`` on
+       edge ``s``
+     - for ``s > w`` the frame loads the shadows; for ``s <= w`` it finds
+       ``UPDATE`` as it was before the write, so a frame that finds it clear
+       starts on the present shadows or sets ``NOCONFIG``, and ``UPDATE``
+       stays set for the next start of frame
+     - ``update``, ``pix_reset`` (``UPDATE`` written on ``e3``)
+   * - the start of frame of a shadow load
+     - the shadows load on the edge that accepts the beat, from the registers
+       as they stand before it, and the whole frame uses them, also when its
+       first row is short and the frame is dropped; a read on that edge
+       returns ``UPDATE`` 1 and ``STATUS`` from before it, and ``CONFIGURED``
+       and ``FRAME_OPEN`` read 1 from the next edge
+     - ``update``, ``errors``, ``pix_reset``
+   * - a write of 1 to a ``STATUS`` bit and an error that sets the same bit
+     - the clear on edge ``w`` removes the events up to ``w - 2``, and an event
+       on ``w - 1`` or later leaves the bit set, whether it was set before or
+       not (see Status timing)
+     - ``errors`` (``EXTRA`` and ``LENGTH``, one channel two edges late),
+       ``refused`` (``REFUSED`` set on every edge around the clear)
+   * - a ``STATUS`` read and an error on nearby edges
+     - a read on edge ``r`` returns the events up to ``r - 2``
+     - ``errors``
+   * - a start of frame during the replay
+     - ``REPLAY_SOF``, the row and the rest of that frame are discarded, the
+       replay finishes
+     - ``errors``, ``blanking``
+   * - a start of frame in ``ROWS``
+     - ``EARLY_SOF``, the open frame is abandoned, the new frame starts without
+       loading the shadows
+     - ``errors``
+   * - a write and a read of an alignment macro in one cycle
+     - cannot happen: the macros are written on long rows and read on short
+       rows
+     - ``workload``, ``blanking`` (minimum gaps)
+   * - a read and a write of one row-buffer macro for the same five columns
+     - the read of the oldest row's word comes first, on a different cycle
+     - ``blanking`` (36 x 10 frame)
+   * - ``pix_rst_n`` during a shadow load on edge ``n``, with ``a1`` on ``n``
+       or later
+     - the shadows return to their reset values and the acknowledge clears on
+       ``a2``; ``UPDATE`` clears if ``cfg_clk`` has an edge after ``n`` up to
+       ``a2``, so it stays set only when ``a1`` is ``n`` and a ``cfg_clk``
+       edge, and the first start of frame after the reset then loads again
+     - ``reset_sweep``
+   * - ``pix_rst_n`` during a ``STATUS`` read
+     - a read up to ``a1`` returns the state before the reset, one on ``a2``
+       returns ``CONFIGURED`` and ``FRAME_OPEN`` as 0 with the sticky bits
+       still set, and from ``a2 + 1`` ``STATUS`` reads 0
+     - ``pix_reset``
+   * - ``pix_rst_n`` around a ``STATUS`` clear
+     - ``STATUS`` reads 0 from ``a2 + 1`` whatever the clear did, and errors
+       after the reset are set and cleared as usual
+     - ``reset_sweep``
+   * - ``pix_rst_n`` during sensor and pixel beats
+     - a beat up to ``a1`` is accepted and its frame abandoned, output beats
+       still in the pipeline are lost, and the first beat can be accepted on
+       ``e3``
+     - ``pix_reset``, ``reset_sweep``, ``reset_start``
+   * - ``cfg_rst_n`` during an AXI4-Lite transfer
+     - a transfer whose last handshake is still to come when ``cfg_rst_n``
+       falls is abandoned by both sides and has no effect (a ``STATUS`` clear
+       with only its address taken clears nothing), a waiting response is
+       dropped, and the first transfer can be taken on ``e3``
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` during a shadow load
+     - ``UPDATE`` and the configuration registers clear together on ``a2``,
+       so a start of frame up to ``a2`` loads the set written before the
+       reset, and a later one keeps the old shadows
+     - ``reset_sweep``
+   * - both resets together
+     - each domain acts as under its own reset
+     - ``reset_sweep``, ``reset_start``
