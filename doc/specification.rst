@@ -471,8 +471,37 @@ Registers whose outputs cross to the other clock, and registers that drive
 synchronized reset as data, so a reset of one domain alone changes the other
 domain's inputs only on a clock edge.
 
-Reset lengths and the cycle at which each port becomes ready are given in
-:doc:`interface`.
+Each reset must be held low for at least four rising edges of its own clock,
+so at least eight ``pix_clk`` cycles for ``cfg_rst_n``. The edges that sample
+it low are ``a0`` to ``a3`` (as named in :doc:`interface`), and the
+synchronized reset is low after ``a1`` until after ``e1``, the second edge
+that samples the pin high. It is therefore low on at least four edges of its
+own clock. Counted on from ``a0`` these are ``a2`` to ``a5`` (``e0`` and
+``e1`` are ``a4`` and ``a5`` for the shortest reset), and they clear the
+domain as follows:
+
+* Clocks. Every clock gate of the domain is open from ``a2``, so every
+  register sees the reset on its own edges.
+* Registers. On ``a2`` every register that takes the reset clears, through
+  its reset pin or as data, among them the port valids and readies, the
+  shadow acknowledge and ``STATUS`` for ``pix_rst_n``, and ``UPDATE`` and the
+  ``STATUS`` clear for ``cfg_rst_n``.
+* Pipeline. On ``a3`` a register that only follows cleared ones, such as a
+  pipeline stage behind a cleared valid, holds a cleared value too.
+* Handshakes. By ``a4`` the other domain has had an edge of its own after
+  ``a2`` and sees every crossing register cleared (the acknowledge after
+  ``pix_rst_n``, ``UPDATE`` and the ``STATUS`` clear after ``cfg_rst_n``), so
+  both sides of each crossing are idle when the reset ends.
+
+The edge ``a5`` is margin, because a reset pin that falls inside the setup
+window of an edge may be sampled one edge late.
+
+A reset of one domain alone leaves the other running. ``pix_rst_n`` keeps the
+configuration registers, ``UPDATE`` and the AXI4-Lite slave, so software can
+read ``STATUS`` and write the registers during it. ``cfg_rst_n`` keeps the
+shadows, ``STATUS`` and the whole pixel path, which goes on with the frame in
+progress. :doc:`interface` lists what each reset clears and keeps and the edge
+on which each port can take a transfer again.
 
 Timing plan
 -----------
