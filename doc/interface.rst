@@ -433,8 +433,8 @@ resource, with the bench run (``+test=NAME``) that checks it. Edges are
      - run
    * - a write and a read of one register on the same ``cfg_clk`` edge
      - the read returns the value from before the write
-     - ``regmap`` (``RATIO``, ``KNEE``, an unmapped address), ``refused``
-       (``STATUS``)
+     - ``regmap`` (``RATIO``, ``KNEE``, an unmapped address), ``errors``
+       (``STATUS``, ``CONTROL``)
    * - ``AW`` and ``W`` on one edge, or on different edges
      - the write takes place on the edge of the later handshake, and whatever
        depends on it (a start of frame finding ``UPDATE``, a ``STATUS`` clear)

@@ -482,6 +482,15 @@ def run_errors(c):
         c.frame(long_img, short_img, start=start, lengths={(1, 0): 5})
         c.settle()
         c.check_status()
+
+    # a write and a read of STATUS, and of CONTROL, on one edge: the read returns the value before
+    c.row(long_img[3], 0, start=c.next_start(20))
+    c.settle()
+    c.op("write_read", addr=STATUS, data=0x7F)
+    c.read(STATUS)
+    c.op("write_read", addr=CONTROL, data=1)
+    c.read(CONTROL)
+    small_frame(c, second)
     c.finish()
 
 
