@@ -27,7 +27,7 @@ proc report_eco {label} {
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        if {[$net isSpecial]} {
             continue
         }
         set pins {}
@@ -42,14 +42,7 @@ proc net_signatures {block} {
 
 read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT)
 report_eco "Routed"
-
-# The clock tree and the trunk keep their cells and wiring during the repair.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-    }
-}
 set before [net_signatures $block]
 set placed {}
 foreach inst [$block getInsts] {
@@ -58,10 +51,76 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The trunk keeps its wide wires, but loses its non-default rule before any incremental
+# routing. With the rule in place the router left trunk nets open where it had rerouted
+# part of them (trunk_hub_net in run E, trunk_centre_tap_net in a reroute of run E's
+# database), and without it the same reroute kept every net whole.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
+
+# Skew on extracted parasitics. The tree was trimmed on placement estimates, which in run E
+# put the registers 0.647 ns apart after routing. A leaf net whose earliest register is more
+# than ECO_SKEW_TARGET ahead of the latest gets delay buffers in front of its registers, as long
+# as its own latest register stays behind the tree's latest.
+set step_delay 0.1
+set leaves {}
+set latest 0.0
+foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set net [$iterm getNet]
+    if {[dict exists $leaves $net]} {
+        lassign [dict get $leaves $net] low high pins
+        dict set leaves $net [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [concat $pins [list $pin]]]
+    } else {
+        dict set leaves $net [list $arrival $arrival [list $pin]]
+    }
+}
+set earliest [tcl::mathfunc::min {*}[lmap span [dict values $leaves] {lindex $span 0}]]
+utl::info FLW 954 "pix_clk registers from [format %.3f $earliest] to [format %.3f $latest] ns on extracted parasitics."
+set added 0
+dict for {net span} $leaves {
+    lassign $span low high pins
+    set count [expr {min(int(ceil(($latest - $::env(ECO_SKEW_TARGET) - $low) / $step_delay)),
+                         int(($latest - $high) / $step_delay))}]
+    if {$count < 1} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+            -buffer_name skew_eco -net_name skew_eco_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        incr added
+    }
+}
+utl::info FLW 955 "$added skew buffers added on the routed tree."
+
+# The clock tree and the trunk keep their cells and wiring during the repair.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -109,7 +168,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbo
 
 # New wires get diodes with a margin on the ratio, since sign-off found two nets of run E's
 # round at 201 and 286 against 200 after a single repair without one.
-for {set round 0} {$round < 3 && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {incr round} {
+# repair_antennas reports success even when it finds nothing, so a round ends when no diode
+# was added.
+for {set round 0} {$round < 3} {incr round} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    if {[llength [[ord::get_db_block] getInsts]] == $cells} {
+        break
+    }
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]

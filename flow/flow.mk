@@ -111,7 +111,8 @@ clock-tree-report: $(FLOW_REPORTS)/clock_tree_$(CLOCK_TREE_STAGE).rpt
 
 $(FLOW_REPORTS)/clock_tree_%.rpt: $(FLOW_RESULTS)/%.odb scripts/clock_tree_report.tcl constraints/pennon_hdr_func.sdc
 	status=0; for corner in slow fast; do \
-	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib $(OPENROAD) scripts/clock_tree_report.tcl || status=1; \
+	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib $(if $(SPEF_DIR),SPEF_DIR=$(SPEF_DIR)) \
+	        $(OPENROAD) scripts/clock_tree_report.tcl || status=1; \
 	done > $@.tmp 2>&1; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $@.tmp; \
 	[ $$status -eq 0 ] && mv $@.tmp $@
 
@@ -119,7 +120,8 @@ routed-timing-report: $(FLOW_REPORTS)/6_final_timing.rpt
 
 $(FLOW_REPORTS)/6_final_timing.rpt: $(FLOW_RESULTS)/6_final.odb constraints/pennon_hdr_func.sdc scripts/report_timing.tcl
 	for corner in slow fast; do \
-	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib CHECK_RECURSION=1 $(OPENROAD) scripts/report_timing.tcl || exit 1; \
+	    CORNER=$$corner ODB=$< LIB_DIR=$(FLOW_OBJECTS)/lib CHECK_RECURSION=1 $(if $(SPEF_DIR),SPEF_DIR=$(SPEF_DIR)) \
+	        $(OPENROAD) scripts/report_timing.tcl || exit 1; \
 	done > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
 	grep "^wns\|^tns\|^worst\|alias_recursion slack" $@.tmp
 	mv $@.tmp $@
@@ -140,8 +142,9 @@ signoff: finish
 	status=0; \
 	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/signoff.log; \
-	$(MAKE) --no-print-directory -f flow/flow.mk clock-tree-report CLOCK_TREE_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory -f flow/flow.mk routed-timing-report || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk clock-tree-report CLOCK_TREE_STAGE=6_final \
+	    SPEF_DIR=build/signoff/parasitics || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk routed-timing-report SPEF_DIR=build/signoff/parasitics || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/6_final.odb \
 	    --config $(FLOW_CONFIG) > $(SIGNOFF_LOGS)/floorplan.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^ok\|check_" $(SIGNOFF_LOGS)/floorplan.log; \

@@ -41,7 +41,7 @@ proc port_cone {net direction depth} {
 # of the chroma macro, and their nets to the east pins detoured round it.
 set depth $::env(PORT_REGISTER_DEPTH)
 set ::port_held {}
-set held 0
+set edges {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![regexp {^(s_axis|m_axis|s_axil)_} $name]} {
@@ -51,7 +51,8 @@ foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set index 0
+    set edge [expr {$pin_x <= [$core xMin] ? "west" : ($pin_x >= [$core xMax] ? "east" : "south")}]
+    set along [expr {$edge eq "south" ? $pin_x : $pin_y}]
     foreach entry [port_cone [$bterm getNet] $direction $depth] {
         lassign $entry kind inst level
         if {[dict exists $::port_held $inst]} {
@@ -60,22 +61,57 @@ foreach bterm [$block getBTerms] {
         if {$kind eq "logic" && !($direction eq "output" && $level == $depth)} {
             continue
         }
-        set inward [expr {round((10 + 6 * $index) * $um)}]
-        if {$pin_x <= [$core xMin]} {
-            set x [expr {[$core xMin] + $inward}]
-            set y $pin_y
-        } elseif {$pin_x >= [$core xMax]} {
-            set x [expr {[$core xMax] - $inward - [[$inst getMaster] getWidth]}]
-            set y $pin_y
-        } else {
-            set x $pin_x
-            set y [expr {[$core yMin] + $inward}]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
+        # output gates nearest the edge, registers behind them
+        set rank [expr {$kind eq "logic" ? 0 : 1}]
+        dict lappend edges $edge [list $rank $along $inst]
         dict set ::port_held $inst 1
-        incr index
-        incr held
     }
 }
-utl::info FLW 960 "$held port registers and output gates held at their pins for global placement."
+
+# Cells go into lines along the edge, output gates first and registers behind them. Each
+# cell stands as near its own pin as the line allows, with twice its width of room on the
+# south edge and one row each on the east and west edges, so that they stand at about half
+# density and detailed placement moves them little. A line ends where the group's pins end
+# on the east and west edges, and on the south edge where a cell would stand more than
+# 60 um from its pin, so that the cells stay level with their pins.
+set row [expr {round(3.78 * $um)}]
+set inset [expr {round(5 * $um)}]
+dict for {edge cells} $edges {
+    set low [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
+    set high [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 1}]]
+    set slack [expr {4 * $row}]
+    set offset $inset
+    set lines 0
+    foreach rank {0 1} {
+        set ranked [lsort -integer -index 1 [lsearch -all -inline -index 0 $cells $rank]]
+        if {![llength $ranked]} {
+            continue
+        }
+        set widest [tcl::mathfunc::max {*}[lmap cell $ranked {[[lindex $cell 2] getMaster] getWidth}]]
+        set depth [expr {$edge eq "south" ? 2 * $row : 2 * $widest}]
+        set cursor [expr {$low - $slack}]
+        incr lines
+        foreach cell $ranked {
+            lassign $cell rank along inst
+            set width [[$inst getMaster] getWidth]
+            set size [expr {$edge eq "south" ? 2 * $width : $row}]
+            set position [expr {max($cursor, $along - $size / 2)}]
+            set limit [expr {$edge eq "south" ? [$core xMax] - $inset : $high + $slack}]
+            if {$position + $size > $limit || $position - $along > $slack * 4} {
+                set offset [expr {$offset + $depth}]
+                set cursor [expr {$low - $slack}]
+                set position [expr {max($cursor, $along - $size / 2)}]
+                incr lines
+            }
+            switch $edge {
+                west { $inst setLocation [expr {[$core xMin] + $offset}] $position }
+                east { $inst setLocation [expr {[$core xMax] - $offset - $width}] $position }
+                south { $inst setLocation $position [expr {[$core yMin] + $offset}] }
+            }
+            $inst setPlacementStatus FIRM
+            set cursor [expr {$position + $size}]
+        }
+        set offset [expr {$offset + $depth}]
+    }
+    utl::info FLW 960 "[llength $cells] port cells held at the $edge pins in $lines lines."
+}

@@ -11,6 +11,16 @@ if {[llength $names] == 0} {
     utl::error FLW 975 "No open nets are listed for $::env(REROUTE_INPUT)."
 }
 
+# The trunk keeps its wide wires, but loses its non-default rule before any incremental
+# routing. With the rule in place the router left trunk nets open where it had rerouted
+# part of them (trunk_hub_net in run E, trunk_centre_tap_net in a reroute of run E's
+# database), and without it the same reroute kept every net whole.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock Metal4-Metal5
@@ -29,7 +39,14 @@ utl::info FLW 977 "[llength $names] open nets lose their wires: $names"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(REROUTE_OUTPUT)_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {incr round} {
+# repair_antennas reports success even when it finds nothing, so a round ends when no diode
+# was added.
+for {set round 0} {$round < 3} {incr round} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    if {[llength [[ord::get_db_block] getInsts]] == $cells} {
+        break
+    }
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(REROUTE_OUTPUT)_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]

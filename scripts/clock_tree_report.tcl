@@ -1,5 +1,5 @@
 # Clock insertion and skew of pennon_hdr at one corner, held to the limits
-#   CORNER=slow|fast ODB=... LIB_DIR=... [SDC=...] [SPEF=...] [MAX_INSERTION_NS=2.7] [MAX_SKEW_NS=0.6]
+#   CORNER=slow|fast ODB=... LIB_DIR=... [SDC=...] [SPEF=... | SPEF_DIR=...] [MAX_INSERTION_NS=2.7] [MAX_SKEW_NS=0.6]
 #   openroad -exit -no_init scripts/clock_tree_report.tcl
 
 proc fail {message} {
@@ -55,7 +55,14 @@ foreach net [$block getNets] {
 }
 # A routed database is read with the SPEF that the flow wrote beside it. Extraction in this
 # session gave a fraction of that SPEF's wire capacitance, so it only serves when no SPEF exists.
+# With SPEF_DIR, the corner's SPEF from sign-off's own extraction is read instead.
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $::env(ODB)].spef"}]
+if {[info exists ::env(SPEF_DIR)]} {
+    set spef $::env(SPEF_DIR)/$cell_corner.spef
+    if {![file readable $spef]} {
+        fail "cannot read $spef"
+    }
+}
 if {$routed && [file readable $spef]} {
     read_spef $spef
     set parasitics "SPEF $spef"

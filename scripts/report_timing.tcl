@@ -1,7 +1,7 @@
 # Timing of pennon_hdr at one corner, with the alias_recursion group on its own:
 # setup at the slow corner, hold at the fast one. With CHECK_RECURSION=1 a recursion slack
 # that is not positive fails the run.
-#   CORNER=slow|fast ODB=... [SDC=...] [LIB_DIR=...] [CHECK_RECURSION=1] openroad -exit -no_init scripts/report_timing.tcl
+#   CORNER=slow|fast ODB=... [SDC=...] [LIB_DIR=...] [SPEF_DIR=...] [CHECK_RECURSION=1] openroad -exit -no_init scripts/report_timing.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -27,7 +27,15 @@ foreach net [$block getNets] {
 }
 # A routed database is read with the SPEF that the flow wrote beside it. Extraction in this
 # session gave a fraction of that SPEF's wire capacitance, so it only serves when no SPEF exists.
+# With SPEF_DIR, the corner's SPEF from sign-off's own extraction is read instead.
 set spef [file rootname $::env(ODB)].spef
+if {[info exists ::env(SPEF_DIR)]} {
+    set spef $::env(SPEF_DIR)/$corner_name.spef
+    if {![file readable $spef]} {
+        puts "FAIL  cannot read $spef"
+        exit 1
+    }
+}
 if {$routed && [file readable $spef]} {
     read_spef $spef
     puts "parasitics from $spef"
