@@ -39,19 +39,15 @@ ci:
 
 -include flow/flow.mk
 
-# hand-off views from the final database
+# Hand-off views from the final database, rebuilt whole into build/views with at most four
+# sessions at a time. RUN names the run in the manifest.
 VIEWS_DIR := build/views
 FINAL_ODB := build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb
 FINAL_GDS := build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.gds
 
 views: $(FINAL_ODB) $(FINAL_GDS)
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	    CORNER=$$corner ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) SRAM_LIB_DIR=build/flow/objects/ihp-sg13g2/pennon_hdr/base/lib \
-	        openroad -exit -no_init -threads 4 scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/pennon_hdr.gds
-	cp constraints/pennon_hdr_func.sdc constraints/pennon_hdr_shift.sdc $(VIEWS_DIR)/
+	rm -rf $(VIEWS_DIR)
+	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
 
 clean:
