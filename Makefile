@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pennon_hdr.toml
 
-.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views clean
+.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views integration-tables clean
 
 all: place
 
@@ -49,6 +49,22 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR)
 	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
+
+# Generated tables of doc/integration.rst, from the views, a timing session on the block at
+# each corner and a sign-off report that holds the ir check.
+INTEGRATION_DIR := build/integration
+SIGNOFF_REPORT ?= build/signoff/report.json
+SRAM_LIB_DIR := build/flow/objects/ihp-sg13g2/pennon_hdr/base/lib
+
+integration-tables: $(VIEWS_DIR)/manifest.toml
+	rm -rf $(INTEGRATION_DIR)
+	mkdir -p $(INTEGRATION_DIR)
+	status=0; for corner in slow typ fast; do \
+	    CORNER=$$corner REPORT_DIR=$(INTEGRATION_DIR) VIEWS_DIR=$(VIEWS_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR) ODB=$(FINAL_ODB) \
+	        openroad -exit -no_init -threads 1 scripts/views_report.tcl > $(INTEGRATION_DIR)/report_$$corner.log 2>&1 & \
+	done; for job in 1 2 3; do wait -n || status=1; done; \
+	tail -q -n 1 $(INTEGRATION_DIR)/report_*.log; [ $$status -eq 0 ]
+	python3 scripts/integration_tables.py --views $(VIEWS_DIR) --report $(INTEGRATION_DIR) --signoff $(SIGNOFF_REPORT)
 
 clean:
 	rm -rf build/flow build/signoff-*

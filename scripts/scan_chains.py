@@ -160,11 +160,11 @@ def trace(netlist, index):
     start = netlist.find(f"scan_in[{index}]")
     end = netlist.find(f"scan_out[{index}]")
     net, polarity = start, 0
-    flops, lockups, seen = [], 0, set()
+    flops, lockups, seen, lockup_after = [], 0, set(), []
     while True:
         reached = onward(netlist, net, polarity)
         if end in reached:
-            return {"flops": flops, "lockups": lockups, "inverted": reached[end]}
+            return {"flops": flops, "lockups": lockups, "lockup_after": lockup_after, "inverted": reached[end]}
         successors = []
         for candidate, candidate_polarity in reached.items():
             for name, pin in netlist.loads.get(candidate, []):
@@ -180,6 +180,7 @@ def trace(netlist, index):
         seen.add(name)
         if kind == "latch":
             lockups += 1
+            lockup_after.append(len(flops))
         else:
             flops.append(name)
         net = netlist.instances[name][1].get("Q")
