@@ -1,81 +1,888 @@
 Integration notes
 =================
 
-``pennon_hdr`` sits between the CSI-2 receiver and the tone mapper, and the
-chip has one instance. This page lists what the chip's owner needs to place,
-clock, power and program it. Ports and registers are in :doc:`interface`.
+``pennon_hdr`` is delivered to the chip as a hard block, one instance
+between the CSI-2 receiver and the tone mapper. It is a flat 2,048.67 x
+1,365.78 um macro with its own clock trees, scan chains and power grid, and
+it expects the chip to bring two related clocks, two asynchronous resets,
+the test controls and power on TopMetal1. Ports and registers are in
+:doc:`interface`, and what the block computes is in :doc:`specification`.
 
-Clocks and resets
------------------
+The figures on this page come from run E (the database of commit a289092,
+with its 112 clock delay nets renamed so that the netlist can be read, see
+``runs/07_clean_signoff.rst``). Run E is not signed off, so every figure here
+stands until the final run replaces it. The tables marked as generated are
+rewritten by a script from the views of a run, and the last section lists the
+commands.
 
-``pix_clk`` (115 MHz) and ``cfg_clk`` (57.5 MHz) come from the same
-generator, with every ``cfg_clk`` rising edge on a ``pix_clk`` rising edge.
-Both pins sit at the southwest corner, beside the generator. The block's tree
-has at most 2.7 ns of insertion delay at the slow corner, to match the tone
-mapper.
+Hand-off views
+--------------
 
-``pix_rst_n`` and ``cfg_rst_n`` are asynchronous and may be asserted and
-released at any time, each for at least four rising edges of its own clock.
-Either can be used alone. ``cfg_rst_n`` must also reset the AXI4-Lite master
-that drives the slave port.
-
-Port budgets
-------------
+``make views``, run after ``make signoff`` in the same checkout, writes the
+views into ``build/views``. Nothing there is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - clock
-     - time outside the block
+   * - file
+     - contents
+   * - ``pennon_hdr.gds``
+     - the final layout, as the flow streamed it
+   * - ``pennon_hdr.lef``
+     - abstract: pins as placed, supply pins on TopMetal1, Metal1 to Metal5
+       blocked over the whole die, TopMetal1 blocked between the supply
+       stripes, nothing on TopMetal2
+   * - ``pennon_hdr.v``
+     - the final netlist, without fill cells
+   * - ``pennon_hdr_CORNER.spef``
+     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``pennon_hdr_CORNER.lib``
+     - timing model of the block at the same three corners, ``func`` mode
+   * - ``pennon_hdr_func.sdc``, ``pennon_hdr_shift.sdc``
+     - the block's constraints in each mode, plain SDC
+   * - ``manifest.toml``
+     - each file with its corner or mode, checksum, the run, the commit and
+       whether the checkout had local changes
+   * - ``logs/``
+     - one log for each session and check
+
+The SPEF files are extracted the way sign-off extracts: once, with the kit's
+``IHP_rcx_patterns.rules`` and the cut resistances of the kit's technology
+LEF, and then scaled in capacitance by 1.12 at slow and 0.88 at fast through
+the file's ``C_UNIT``. On run E the result equals sign-off's own SPEF line
+for line, apart from the 112 renamed nets. The Liberty models are written one
+corner per openroad session, because with several corners loaded the fast
+model takes the slow clock-to-output.
+
+The target fails if any session or check fails. The checks are these:
+
+* ``scripts/check_lef.py`` holds the LEF to the database's pin table: every
+  pin and shape as placed, supply pins only on TopMetal1, each of Metal1 to
+  Metal5 blocked over the whole die, no TopMetal1 obstruction within the
+  layer's 1.64 um spacing of a supply pin, and nothing on TopMetal2.
+* ``scripts/check_liberty.py`` requires in every model an arc for each port
+  check that the SDC times, clock tree paths on both clocks, and every
+  clock-to-output and insertion delay falling from slow to typical to fast.
+* ``scripts/check_handoff_sdc.tcl`` reads each hand-off SDC on the netlist in
+  a fresh ``sta`` that has never loaded the sign-off helper. It allows only
+  plain SDC commands and no message on reading, and requires the worst slack
+  and port time at every port and corner to equal those of the project's SDC
+  as openroad reads it on the database.
+
+Placement and pins
+------------------
+
+All signal pins are on the die edge, Metal2 on the south edge and Metal3 on
+the west and east edges. Positions count from the die's southwest corner,
+along x on the south edge and along y on the west and east edges. The clock
+and reset pins sit together at the southwest corner, next to the scan and
+test pins. The sensor pins are on the west edge below the row-buffer column,
+the pixel stream on the east edge beside the alignment channel, and the
+AXI4-Lite slave on the south edge, west half.
+
+.. generated table: pins
+
+.. list-table:: Pin groups of run E (commit a258b91)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - centres (um along the edge)
+   * - ``pix_clk``
+     - 1
+     - south
+     - Metal2
+     - 48.48
+   * - ``pix_rst_n``
+     - 1
+     - south
+     - Metal2
+     - 47.52
+   * - ``cfg_clk``
+     - 1
+     - south
+     - Metal2
+     - 46.56
+   * - ``cfg_rst_n``
+     - 1
+     - south
+     - Metal2
+     - 49.44
    * - sensor stream inputs
+     - 20
+     - west
+     - Metal3
+     - 382.62 to 399.42
+   * - ``s_axis_tready``
+     - 1
+     - west
+     - Metal3
+     - 389.34
+   * - pixel stream outputs
+     - 51
+     - east
+     - Metal3
+     - 642.18 to 721.14
+   * - ``m_axis_tready``
+     - 1
+     - east
+     - Metal3
+     - 721.98
+   * - AXI4-Lite inputs
+     - 57
+     - south
+     - Metal2
+     - 130.08 to 1003.68
+   * - AXI4-Lite outputs
+     - 41
+     - south
+     - Metal2
+     - 723.36 to 998.88
+   * - ``scan_in``
+     - 8
+     - south
+     - Metal2
+     - 55.20 to 61.92
+   * - ``scan_out``
+     - 8
+     - south
+     - Metal2
+     - 103.20 to 109.92
+   * - ``scan_en``
+     - 1
+     - south
+     - Metal2
+     - 101.28
+   * - ``test_mode``
+     - 1
+     - south
+     - Metal2
+     - 102.24
+
+.. end of generated table
+
+The LEF blocks Metal1 to Metal5 over the whole die, so the chip routes to the
+pins from outside the outline and crosses the block only on TopMetal2.
+TopMetal1 inside the outline is the block's own: it holds the supply stripes,
+and the LEF blocks the rest of it to keep chip wiring off the layer just
+above the Metal5 clock trunk, whose coupling the block's SPEF leaves out.
+The block needs no keep-out beyond its outline. A placement halo of about
+10 um keeps the chip's cells and rails clear of the pins and gives the router
+room to reach them. That value is the halo the flow gives the SRAMs and was
+not tried at a chip level.
+
+Clocks
+------
+
+``pix_clk`` runs at 115 MHz (8.695 ns) and ``cfg_clk`` at half that,
+17.39 ns. Both come from one generator with every ``cfg_clk`` rising edge on
+a ``pix_clk`` rising edge. Paths between the two clocks are timed as
+ordinary synchronous paths, so the block relies on that phase at its pins.
+Each clock enters at the southwest corner and feeds its own tree. A trunk on
+Metal4 and Metal5 takes ``pix_clk`` to three taps (west column, centre, east
+pair), and the small ``cfg_clk`` tree is balanced against it where the two
+meet in ``hdr_csr``.
+
+Insertion is the late clock arrival at each register's clock pin, measured
+from the rising edge at the block's pin with no driver ahead of it, at the
+corner's SPEF and with the 5% derate. Skew is the spread of those arrivals
+over the ``pix_clk`` registers. The model's tree path is what the Liberty
+model gives the chip, without derate.
+
+.. generated table: clocks
+
+.. list-table:: Clock insertion from the pins (ns), run E (commit a258b91)
+   :header-rows: 1
+
+   * - corner
+     - pix_clk registers (mean)
+     - pix_clk skew
+     - SRAM clock pins
+     - cfg_clk registers (mean)
+     - model's pix_clk tree path
+   * - slow_1p08V_125C
+     - 1.702 to 2.409 (2.012)
+     - 0.708
+     - 1.475 to 1.578
+     - 1.728 to 1.947 (1.820)
+     - 1.404 to 2.295
+   * - typ_1p20V_25C
+     - 1.099 to 1.646 (1.338)
+     - 0.546
+     - 0.958 to 1.015
+     - 1.095 to 1.248 (1.165)
+     - 0.912 to 1.567
+   * - fast_1p32V_m40C
+     - 0.757 to 1.195 (0.949)
+     - 0.437
+     - 0.675 to 0.710
+     - 0.760 to 0.863 (0.806)
+     - 0.643 to 1.138
+
+.. end of generated table
+
+The tone mapper must match the ``pix_clk`` insertion, which the
+specification limits to 2.7 ns at the slow corner. Port budgets count from
+the mean arrival at the block's registers, so the chip's registers that face
+the block should see their edge at about the arrival at the ``pix_clk`` pin
+plus the register mean in the table. The skew of run E (0.708 ns at the slow corner
+with sign-off's extraction) misses the specification's 0.6 ns, see
+``runs/07_clean_signoff.rst``.
+
+The chip must also keep the two clock pins in phase. A ``cfg_clk`` edge that
+reaches its pin early eats the hold slack of the paths from ``cfg_clk`` to
+``pix_clk`` and the setup slack of those the other way, and a late one does
+the reverse. The table gives the worst slack of each and the lead and lag
+that they allow. These slacks already include the 50 ps hold and 260 ps setup
+uncertainty, so the chip can spend the lead and lag on the skew between the
+two pins.
+
+.. generated table: crossings
+
+.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run E (commit a258b91)
+   :header-rows: 1
+
+   * - corner
+     - pix_clk to cfg_clk, setup
+     - hold
+     - cfg_clk to pix_clk, setup
+     - hold
+     - cfg_clk may lead by
+     - cfg_clk may lag by
+   * - slow_1p08V_125C
+     - 2.160
+     - 0.661
+     - 4.789
+     - 0.382
+     - 0.382
+     - 0.661
+   * - typ_1p20V_25C
+     - 2.800
+     - 0.406
+     - 6.266
+     - 0.215
+     - 0.215
+     - 0.406
+   * - fast_1p32V_m40C
+     - 3.207
+     - 0.255
+     - 7.089
+     - 0.102
+     - 0.102
+     - 0.255
+
+.. end of generated table
+
+At run E the fast corner binds: ``cfg_clk`` must reach its pin no more than
+about 0.10 ns before ``pix_clk`` and no more than 0.25 ns after it.
+
+Port timing
+-----------
+
+Port budgets are the sign-off limits of ``signoff/pennon_hdr.limits.toml``.
+Where the specification leaves a port out in a mode, ``signoff/pennon_hdr.toml``
+gives it a budget of its own, marked below. Each budget is the delay outside
+the block, counted from the mean clock arrival at the block's port registers.
+For an input that is the time from the chip's launching clock edge to the
+data at the pin, and for an output the time from the pin to the chip's
+capturing edge. The minimum of 0 ns means the data may change at the mean
+arrival and no sooner. Every input is driven by an ``sg13g2_buf_2`` and every
+output has the load in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, outside delay
+     - shift, outside delay
+     - load
+   * - ``s_axis_*`` inputs
      - ``pix_clk``
-     - 3.5 ns
+     - 0 to 3.5 ns
+     - 0 to 3.5 ns (project)
+     -
    * - ``s_axis_tready``
      - ``pix_clk``
-     - 4.35 ns
-   * - pixel stream, both ways
+     - 0 to 4.35 ns
+     - 0 to 4.35 ns (project)
+     - 15 fF
+   * - ``m_axis_*``, both ways
      - ``pix_clk``
-     - 4.35 ns
-   * - AXI4-Lite, both ways
+     - 0 to 4.35 ns
+     - 0 to 4.35 ns (project)
+     - 40 fF
+   * - ``s_axil_*``, both ways
      - ``cfg_clk``
-     - 7.8 ns
-   * - scan, both ways, shift mode
-     - 25 MHz
-     - 10 ns
+     - 0 to 7.8 ns
+     - 0 to 7.8 ns (project)
+     - 40 fF
+   * - ``scan_in``, ``scan_out``
+     - ``pix_clk``
+     - 0 to 4.35 ns (project)
+     - 0 to 10 ns
+     - 20 fF
+   * - ``pix_rst_n``, ``cfg_rst_n``
+     - asynchronous
+     - at most 8.695 ns to the synchronizer, no hold
+     - at most 20 ns to every flop, no hold
+     -
 
-Budgets count from the mean clock arrival at the block's port registers.
+In ``func`` mode the block therefore keeps 8.695 - 3.5 = 5.195 ns of each
+sensor input's cycle for its own path and the 0.26 ns uncertainty, and
+8.695 - 4.35 = 4.345 ns of each pixel stream cycle from its registers to the
+pins. The configuration bus has 7.8 ns outside and the rest of the 17.39 ns
+period inside. The slack left at the ports is in the
+next tables, from the hand-off SDC at all three corners. A positive setup
+slack is time the chip may add to the outside delay, and a positive hold
+slack is time by which its data may change early.
 
-Sensor timing
+.. generated table: ports_func
+
+.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run E (commit a258b91)
+   :header-rows: 1
+
+   * - group
+     - setup
+     - hold
+   * - ``pix_rst_n``
+     - 8.081 (slow, ``pix_rst_n``)
+     - not timed
+   * - ``cfg_rst_n``
+     - 8.011 (slow, ``cfg_rst_n``)
+     - not timed
+   * - sensor stream inputs
+     - 1.150 (slow, ``s_axis_tuser[1]``)
+     - 0.117 (fast, ``s_axis_tdata[11]``)
+   * - ``s_axis_tready``
+     - 1.378 (slow, ``s_axis_tready``)
+     - 0.207 (fast, ``s_axis_tready``)
+   * - pixel stream outputs
+     - 1.050 (slow, ``m_axis_tuser``)
+     - 0.347 (fast, ``m_axis_tdata[38]``)
+   * - ``m_axis_tready``
+     - 1.331 (slow, ``m_axis_tready``)
+     - 0.541 (fast, ``m_axis_tready``)
+   * - AXI4-Lite inputs
+     - 3.419 (slow, ``s_axil_wstrb[0]``)
+     - 0.113 (fast, ``s_axil_awaddr[5]``)
+   * - AXI4-Lite outputs
+     - 7.222 (slow, ``s_axil_rdata[1]``)
+     - 0.182 (fast, ``s_axil_awready``)
+   * - ``scan_in``
+     - 2.209 (slow, ``scan_in[3]``)
+     - 0.173 (fast, ``scan_in[6]``)
+   * - ``scan_out``
+     - 2.026 (slow, ``scan_out[1]``)
+     - 0.261 (fast, ``scan_out[6]``)
+
+.. end of generated table
+
+.. generated table: ports_shift
+
+.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run E (commit a258b91)
+   :header-rows: 1
+
+   * - group
+     - setup
+     - hold
+   * - ``pix_rst_n``
+     - 12.867 (slow, ``pix_rst_n``)
+     - not timed
+   * - ``cfg_rst_n``
+     - 10.572 (slow, ``cfg_rst_n``)
+     - not timed
+   * - sensor stream inputs
+     - 32.455 (slow, ``s_axis_tuser[1]``)
+     - 0.117 (fast, ``s_axis_tdata[11]``)
+   * - ``s_axis_tready``
+     - 13.383 (slow, ``s_axis_tready``)
+     - 0.207 (fast, ``s_axis_tready``)
+   * - pixel stream outputs
+     - 13.055 (slow, ``m_axis_tuser``)
+     - 0.347 (fast, ``m_axis_tdata[38]``)
+   * - ``m_axis_tready``
+     - 32.636 (slow, ``m_axis_tready``)
+     - 0.541 (fast, ``m_axis_tready``)
+   * - AXI4-Lite inputs
+     - 26.029 (slow, ``s_axil_wstrb[0]``)
+     - 0.113 (fast, ``s_axil_awaddr[5]``)
+   * - AXI4-Lite outputs
+     - 10.572 (slow, ``s_axil_rdata[1]``)
+     - 0.182 (fast, ``s_axil_awready``)
+   * - ``scan_in``
+     - 27.864 (slow, ``scan_in[3]``)
+     - 0.173 (fast, ``scan_in[6]``)
+   * - ``scan_out``
+     - 27.681 (slow, ``scan_out[1]``)
+     - 0.261 (fast, ``scan_out[6]``)
+
+.. end of generated table
+
+The hand-off SDC gives each budget as a plain number against a reference
+register, the register of that clock whose arrival lies nearest the mean at
+all three corners together. Sign-off reads the project's SDC one corner at a
+time and picks the register nearest that corner's mean, so the hand-off SDC
+times the ports within the offsets below of sign-off. The SDC's header
+repeats them.
+
+.. generated table: references
+
+.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run E (commit a258b91)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - register clock pin
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - func
+     - ``cfg_clk``
+     - ``u_csr.gain_shift_q[0]$_SDFFE_PN0P_/CLK``
+     - -1.9
+     - +1.1
+     - -0.1
+   * - func
+     - ``pix_clk``
+     - ``u_filter_bank.presum_q[0][31]$_DFF_P_/CLK``
+     - -0.4
+     - +2.8
+     - -0.3
+   * - shift
+     - ``cfg_clk``
+     - ``u_csr.gain_shift_q[0]$_SDFFE_PN0P_/CLK``
+     - -1.9
+     - +1.1
+     - -0.1
+   * - shift
+     - ``pix_clk``
+     - ``u_filter_bank.presum_q[0][31]$_DFF_P_/CLK``
+     - -0.4
+     - +2.8
+     - -0.3
+
+.. end of generated table
+
+Timing models
 -------------
+
+Each model is written by ``write_timing_model`` from the ``func``
+constraints of the hand-off, less the driving cells on ``pix_clk`` and
+``cfg_clk``, which would otherwise enter every arc. It holds setup and hold
+on each timed input, clock-to-output on each output, and the minimum and
+maximum clock tree path of each clock. Inputs keep their ``sg13g2_buf_2``
+driver, so the setup and hold values are single numbers for that drive.
+Outputs have tables over the load. ``scan_en`` and ``test_mode`` have no
+arcs, since ``func`` holds them constant, and neither do the input bits that
+the block ignores.
+
+Three things are not in the models, and the chip has to allow for them:
+
+* Derates. ``write_timing_model`` leaves out the block's 5% derates, so the
+  models give nominal delays. The block's own figures below include them.
+* Clock uncertainty, which the chip applies itself.
+* The shortest clock-to-output. Each output has one arc, the longest path,
+  so a hold check at the chip against it is optimistic by the difference of
+  the last two columns below. Where that matters, the chip should hold the
+  output against the block's shortest figure.
+
+Each output pin carries the block's own wiring on its net as capacitance
+(0.203 pF on ``scan_out[0]``, whose last flop is far from the pin), and the
+tables count it in the load. OpenSTA at the chip adds it to the load as it
+should. With ideal clocks it also takes the model's tree path out of every
+clock-to-output, so before the chip's tree is built the outputs look faster
+by the block's insertion. On run E's slow model, ``sta`` gave ``scan_out[0]``
+1.050 ns with ideal clocks and 3.345 ns with propagated ones, at 20 fF.
+
+The tables compare the model with the block's own timing at the same
+corner, on the same SPEF, with the same constraints. Setup is the latest
+outside arrival that meets setup, as a time before the next clock edge at
+the pin, less the uncertainty. Clock-to-output is taken at the load of the
+hand-off SDC. The setup gap is the derate, and the clock-to-output
+differs from the block's longest by the same 5%.
+
+.. generated table: models
+
+.. list-table:: Model against the block at slow_1p08V_125C (ns), run E (commit a258b91)
+   :header-rows: 1
+
+   * - port
+     - model setup
+     - block setup
+     - model clock-to-output
+     - block longest
+     - block shortest
+   * - ``s_axis_tvalid``
+     - 1.104
+     - 1.252
+     -
+     -
+     -
+   * - ``s_axis_tdata[11]``
+     - -1.235
+     - -1.129
+     -
+     -
+     -
+   * - ``m_axis_tready``
+     - 0.495
+     - 0.732
+     -
+     -
+     -
+   * - ``s_axil_wdata[31]``
+     - -0.491
+     - -0.358
+     -
+     -
+     -
+   * - ``s_axis_tready``
+     -
+     -
+     - 4.493
+     - 4.718
+     - 2.544
+   * - ``m_axis_tvalid``
+     -
+     -
+     - 4.713
+     - 4.950
+     - 3.405
+   * - ``s_axil_rdata[0]``
+     -
+     -
+     - 3.588
+     - 3.769
+     - 2.336
+   * - ``scan_out[0]``
+     -
+     -
+     - 3.345
+     - 3.516
+     - 3.060
+
+.. list-table:: Model against the block at typ_1p20V_25C (ns), run E (commit a258b91)
+   :header-rows: 1
+
+   * - port
+     - model setup
+     - block setup
+     - model clock-to-output
+     - block longest
+     - block shortest
+   * - ``s_axis_tvalid``
+     - 0.592
+     - 0.683
+     -
+     -
+     -
+   * - ``s_axis_tdata[11]``
+     - -0.821
+     - -0.755
+     -
+     -
+     -
+   * - ``m_axis_tready``
+     - 0.156
+     - 0.309
+     -
+     -
+     -
+   * - ``s_axil_wdata[31]``
+     - -0.370
+     - -0.286
+     -
+     -
+     -
+   * - ``s_axis_tready``
+     -
+     -
+     - 2.747
+     - 2.885
+     - 1.618
+   * - ``m_axis_tvalid``
+     -
+     -
+     - 2.925
+     - 3.072
+     - 2.241
+   * - ``s_axil_rdata[0]``
+     -
+     -
+     - 2.234
+     - 2.347
+     - 1.475
+   * - ``scan_out[0]``
+     -
+     -
+     - 2.137
+     - 2.248
+     - 1.944
+
+.. list-table:: Model against the block at fast_1p32V_m40C (ns), run E (commit a258b91)
+   :header-rows: 1
+
+   * - port
+     - model setup
+     - block setup
+     - model clock-to-output
+     - block longest
+     - block shortest
+   * - ``s_axis_tvalid``
+     - 0.303
+     - 0.362
+     -
+     -
+     -
+   * - ``s_axis_tdata[11]``
+     - -0.599
+     - -0.553
+     -
+     -
+     -
+   * - ``m_axis_tready``
+     - 0.004
+     - 0.109
+     -
+     -
+     -
+   * - ``s_axil_wdata[31]``
+     - -0.286
+     - -0.229
+     -
+     -
+     -
+   * - ``s_axis_tready``
+     -
+     -
+     - 1.806
+     - 1.897
+     - 1.115
+   * - ``m_axis_tvalid``
+     -
+     -
+     - 1.946
+     - 2.044
+     - 1.559
+   * - ``s_axil_rdata[0]``
+     -
+     -
+     - 1.484
+     - 1.560
+     - 1.005
+   * - ``scan_out[0]``
+     -
+     -
+     - 1.439
+     - 1.515
+     - 1.329
+
+.. end of generated table
+
+Resets
+------
+
+``pix_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each passes through a two-flop synchronizer of its own clock, which clocks
+assertion as well as release, so the clock must run while the reset is low.
+The interface counts edges from ``a0``, the first rising edge of the
+domain's clock that samples its reset low, and ``e0``, the first one that
+samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``pix_rst_n``
+     - ``cfg_rst_n``
+   * - minimum length
+     - 4 ``pix_clk`` rising edges
+     - 4 ``cfg_clk`` rising edges (8 ``pix_clk`` cycles)
+   * - ports forced low after ``a1``
+     - ``s_axis_tready``, ``m_axis_tvalid``
+     - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
+   * - ports raised after ``e2``
+     - ``s_axis_tready``
+     - ``awready``, ``wready``, ``arready``
+   * - first transfer accepted
+     - on ``e3``
+     - on ``e3``
+   * - alone, it clears
+     - frame state, pipeline, shadows, ``STATUS``
+     - configuration registers, ``UPDATE``, the slave and any transfer in
+       progress
+   * - alone, it keeps
+     - configuration registers and ``UPDATE``
+     - shadows, ``STATUS`` and the pixel path, which keeps running
+   * - afterwards
+     - frames are dropped (``NOCONFIG``) until a start of frame finds
+       ``UPDATE`` set
+     - software writes the configuration and sets ``UPDATE``
+
+Either reset can be used alone, and a reset of one domain changes the other
+domain's inputs only on a clock edge. A reset of ``pix_rst_n`` alone does not
+reload the shadows from the configuration registers, so frames stay dropped
+until software sets ``UPDATE`` again. ``cfg_rst_n`` must also reset the
+AXI4-Lite master that drives the slave, so that a transfer in progress is
+abandoned on both sides.
+
+The SoC brings the block up as follows:
+
+#. Run ``pix_clk`` and ``cfg_clk`` in phase, with ``scan_en`` and
+   ``test_mode`` low.
+#. Hold both resets low for at least four rising edges of their own clock.
+#. Release them, in either order.
+#. From ``e3`` of ``cfg_clk``, write ``FRAME_SIZE``, ``LEVELS``, ``RATIO``,
+   the alias and merge thresholds and the coefficients, then write 1 to
+   ``CONTROL.UPDATE``.
+#. Start the sensor. The first start of frame that finds the block idle
+   loads the shadows, and ``UPDATE`` reads 0 from then on. Frames that start
+   before it are dropped and set ``NOCONFIG``.
+
+Writes to configuration registers are refused with ``SLVERR`` while
+``UPDATE`` is set, and ``STATUS`` collects the sticky error bits, cleared by
+writing 1.
+
+Sensor and pixel streams
+------------------------
 
 The sensor must leave at least eight cycles between the last beat of a row
 and the first beat of the next, and at least ``4W + 88`` cycles between the
-last beat of a frame and the next start of frame (5,208 cycles at 1280
-pixels). With those gaps ``s_axis_tready`` never falls inside a frame.
-
-Output latency
---------------
+last beat of a frame and the next start of frame (5,208 cycles at 1,280
+pixels). With those gaps ``s_axis_tready`` never falls inside a frame. The
+block cannot stall the sensor, and a beat that ``m_axis_tready`` refuses is
+dropped and sets ``REFUSED``.
 
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
-column tick that completes the window of the pair's odd pixel. ``L`` is
-25 cycles in this RTL, counted from the cycle in which the completing beat
-is accepted (or from the flush tick), as every bench run measures it.
+column tick that completes the window of the pair's odd pixel. ``L`` is 25
+cycles in this RTL, counted from the cycle in which the completing beat is
+accepted, as the bench measures it in every run of run E (``sink: output
+latency L = 25 cycles``).
 
-Programming
------------
+Scan
+----
 
-After either reset, software writes ``FRAME_SIZE``, ``LEVELS``, ``RATIO``,
-the alias and merge thresholds and the coefficients, then writes 1 to
-``CONTROL.UPDATE``. The shadows load at the next start of frame that finds
-the block idle, and ``UPDATE`` reads 0 from then on. Writes to configuration
-registers are refused while ``UPDATE`` is set. ``STATUS`` collects the
-sticky error bits, cleared by writing 1.
+Every flop is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``,
+balanced within one flop. Shift mode holds ``scan_en`` high, so every flop
+takes its scan input and every clock gate is open, and ``test_mode`` high, so
+the raw resets bypass their synchronizers and the tester controls reset
+directly. In functional use both must be low. The tester shifts at 25 MHz
+(40 ns) on ``pix_clk`` and ``cfg_clk`` together, with the same phase, because
+each chain runs through both trees. Each chain passes from the ``pix_clk``
+tree into a ``cfg_clk`` segment and back, with a lockup latch
+(``sg13g2_dllrq_1``) at each of the two edges of that segment. No chain ends
+on a synchronizer's first stage.
 
-Physical views
---------------
+.. generated table: scan
 
-``make views`` writes the GDS, LEF, Liberty at the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode under ``build/views``.
-The block's supply pins are TopMetal1 stripes running north to south.
-TopMetal2 is free for the chip. Signals use Metal1 to Metal5.
+.. list-table:: Scan chains from scan_in to scan_out, run E (commit a258b91)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - flops in order, by clock
+     - lockup latch after flop
+   * - 0
+     - 465
+     - 210 pix_clk, 45 cfg_clk, 210 pix_clk
+     - 210, 255
+   * - 1
+     - 465
+     - 210 pix_clk, 45 cfg_clk, 210 pix_clk
+     - 210, 255
+   * - 2
+     - 464
+     - 209 pix_clk, 45 cfg_clk, 210 pix_clk
+     - 209, 254
+   * - 3
+     - 464
+     - 209 pix_clk, 45 cfg_clk, 210 pix_clk
+     - 209, 254
+   * - 4
+     - 464
+     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
+     - 210, 254
+   * - 5
+     - 464
+     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
+     - 210, 254
+   * - 6
+     - 464
+     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
+     - 210, 254
+   * - 7
+     - 464
+     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
+     - 210, 254
+
+.. end of generated table
+
+``scripts/scan_chains.py`` traces the chains from a netlist, and ``make
+scan-sim`` flushes a pattern through them. No capture-mode constraints
+exist, so capture is not timed.
+
+Power
+-----
+
+The block has one supply, ``VDD`` (1.2 V nominal) and ``VSS``. Its pins are
+the TopMetal1 stripes of its grid, 27 for each net, 5 um wide and running
+north to south over the core (y from about 11 um to 1,353.9 um). Each
+``VDD`` stripe has a ``VSS`` stripe 10 um to its east, and the pairs repeat
+every 75.6 um. Inside, Metal1 rails follow the rows and are tied straight up
+to TopMetal1, and Metal5 straps 2 um wide every 20 um cross each SRAM to
+reach its Metal4 supply pins (``flow/pdn.tcl``). The chip joins the stripes
+from TopMetal2 with a macro grid that only connects TopMetal2 to TopMetal1.
+
+Sign-off's static IR analysis feeds each rail over all its pin shapes on
+TopMetal1, at the power of the bench's workload on the final netlist. The
+figures are estimates, since the SRAMs enter only by their abstract and the
+drop inside them is not modelled. The specification's 3% is the block's own,
+and the chip's drop down to the stripes comes on top of it.
+
+.. generated table: ir
+
+.. list-table:: Static IR drop at 38.6 mW, estimate, run E (commit a258b91)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - limit
+     - worst point
+     - sign-off
+   * - ``VSS``
+     - 0.060% (0.72 mV)
+     - 3%
+     - ``clkbuf_4_12__f_u_merge.gated_clk`` at (1806, 647) um
+     - pass
+   * - ``VDD``
+     - 0.061% (0.73 mV)
+     - 3%
+     - ``clkbuf_leaf_99_u_linebuf.u_unit_gate.gated_clk`` at (836, 809) um
+     - pass
+
+.. end of generated table
+
+Refreshing the figures
+----------------------
+
+The generated tables are rewritten from a run in two steps, after ``make
+signoff``:
+
+.. code-block:: sh
+
+   make views RUN=F
+   make integration-tables
+
+``make integration-tables`` runs ``scripts/views_report.tcl`` at each corner
+on the final database and the views' SPEF, then
+``scripts/integration_tables.py``, which rewrites every table between the
+``generated table`` markers of this page and names the run and commit from
+the views' manifest. It reads the IR drop from ``build/signoff/report.json``,
+or from another sign-off report given as ``SIGNOFF_REPORT``. Run E's IR
+figures come from ``signoff run signoff/pennon_hdr.toml --only power,ir`` on
+the renamed database. The prose figures (the crossing limits, the skew and
+the output latency) are then checked against the new tables by hand.

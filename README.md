@@ -69,7 +69,9 @@ model; `make synth`, `floorplan`, `place`, `cts`, `route` (which ends with one r
 the flow stages (`NUM_CORES`, default 8); `make timing-report` and
 `routed-timing-report` report timing with the recursion group on its own;
 `make clock-tree-report` measures insertion and skew; `make scan-sim`
-flushes the scan chains; `make views` writes the hand-off views; and
+flushes the scan chains; `make views RUN=NAME` writes and checks the hand-off views in
+`build/views`, and `make integration-tables` then regenerates the tables of
+`doc/integration.rst` from them; and
 `make signoff` runs the whole sign-off and the project's own scripts. Flat
 timing across a hierarchy does not apply, since the block is one level.
 
@@ -92,6 +94,6 @@ timing across a hierarchy does not apply, since the block is one level.
 | `constraints/` | one SDC per mode, and the flow's SDC |
 | `flow/` | flow settings, Tcl hooks by stage, the floorplan generator |
 | `signoff/` | the sign-off configuration, the locked limits, open items |
-| `scripts/` | own checks: floorplan and scan, four-state, CI |
+| `scripts/` | own checks: floorplan and scan, four-state, CI; hand-off views and their checks |
 | `doc/` | specification, interface, integration notes, plan review |
 | `runs/` | run table and records |
