@@ -4,8 +4,6 @@ VIEWS_ODB ?= build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb
 VIEWS_GDS ?= build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.gds
 SRAM_LIB_DIR ?= build/flow/objects/ihp-sg13g2/pennon_hdr/base/lib
 RUN ?= unnamed
-export FLOW_HOME ?= /opt/orfs/flow
-export PDK_ROOT ?= /opt/pdk
 COMMIT := $(shell git rev-parse --short HEAD)
 DIRTY := $(shell git diff --quiet HEAD -- && echo false || echo true)
 ifeq ($(COMMIT),)
