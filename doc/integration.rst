@@ -830,9 +830,9 @@ Power
 
 The block has one supply, ``VDD`` (1.2 V nominal) and ``VSS``. Its pins are
 the TopMetal1 stripes of its grid, 27 for each net, 5 um wide and running
-north to south over the core (y from about 11 um to 1,353.9 um). Each
-``VDD`` stripe has a ``VSS`` stripe 10 um to its east, and the pairs repeat
-every 75.6 um. Inside, Metal1 rails follow the rows and are tied straight up
+north to south over the core (y from about 11 um to 1,354 um). The first
+``VSS`` stripe starts at x = 35.74 um with a ``VDD`` stripe 10 um to its
+east, and the pairs repeat every 75.6 um. Inside, Metal1 rails follow the rows and are tied straight up
 to TopMetal1, and Metal5 straps 2 um wide every 20 um cross each SRAM to
 reach its Metal4 supply pins (``flow/pdn.tcl``). The chip joins the stripes
 from TopMetal2 with a macro grid that only connects TopMetal2 to TopMetal1.
