@@ -101,14 +101,14 @@ def models(views):
     for short, name in CORNERS:
         path = os.path.join(views, f"pennon_hdr_{name}.lib")
         try:
-            loaded[short] = liberty.arcs(liberty.parse(path), "pennon_hdr")[1]
+            loaded[short] = liberty.arcs(liberty.parse(path), "pennon_hdr")
         except (OSError, ValueError) as error:
             fail(f"{path}: {error}")
     return loaded
 
 
-def arc(arcs, pin, kind, related=None):
-    matches = [tables for (name, timing, clock), tables in arcs.items()
+def arc(model, pin, kind, related=None):
+    matches = [tables for (name, timing, clock), tables in model[1].items()
                if name == pin and timing == kind and related in (None, clock)]
     if len(matches) != 1:
         fail(f"{len(matches)} {kind} arcs on {pin}")
@@ -192,9 +192,11 @@ def model_tables(report, arcs, origin):
             tables = arc(arcs[short], port, "setup_rising", values["clock"])
             model = max(tables["rise_constraint"].values[0], tables["fall_constraint"].values[0])
             out.append([f"``{port}``", ns(model), ns(float(values["setup"])), "", "", ""])
+        # The model gives each output the block's own wiring on its net as pin capacitance,
+        # and its tables count that in the load, as a chip's timer does.
         for port, values in block["output"].items():
             tables = arc(arcs[short], port, "rising_edge")
-            load = float(values["load"])
+            load = float(values["load"]) + float(arcs[short][0][port].attributes["capacitance"])
             model = max(tables["cell_rise"].at(load), tables["cell_fall"].at(load))
             out.append([f"``{port}``", "", "", ns(model), ns(float(values["max"])), ns(float(values["min"]))])
         text.append(table(f"Model against the block at {name} (ns), run {origin}",

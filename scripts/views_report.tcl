@@ -1,5 +1,4 @@
-# Block timing at one corner for the integration notes: clock insertion, crossings between the
-# clocks, and the sampled ports as the Liberty model describes them
+# Block timing at one corner for the tables of doc/integration.rst
 source scripts/views_corners.tcl
 set corner $::env(CORNER)
 set out_dir $::env(REPORT_DIR)
