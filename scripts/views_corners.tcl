@@ -2,9 +2,9 @@
 
 # The SRAM has no -40 C view, so the fast corner takes its -55 C one.
 set ::views_corners {
-    slow {name slow_1p08V_125C cells slow_1p08V_125C sram slow_1p08V_125C capacitance 1.12}
-    typ {name typ_1p20V_25C cells typ_1p20V_25C sram typ_1p20V_25C capacitance 1.0}
-    fast {name fast_1p32V_m40C cells fast_1p32V_m40C sram fast_1p32V_m55C capacitance 0.88}
+    slow {name slow_1p08V_125C cells slow_1p08V_125C sram slow_1p08V_125C}
+    typ {name typ_1p20V_25C cells typ_1p20V_25C sram typ_1p20V_25C}
+    fast {name fast_1p32V_m40C cells fast_1p32V_m40C sram fast_1p32V_m55C}
 }
 
 proc corner_value {corner key} {
