@@ -83,7 +83,7 @@ AXI4-Lite slave on the south edge, west half.
 
 .. generated table: pins
 
-.. list-table:: Pin groups of run E (commit a258b91)
+.. list-table:: Pin groups of run E (commit 0eed417)
    :header-rows: 1
 
    * - group
@@ -194,7 +194,7 @@ model gives the chip, without derate.
 
 .. generated table: clocks
 
-.. list-table:: Clock insertion from the pins (ns), run E (commit a258b91)
+.. list-table:: Clock insertion from the pins (ns), run E (commit 0eed417)
    :header-rows: 1
 
    * - corner
@@ -242,7 +242,7 @@ two pins.
 
 .. generated table: crossings
 
-.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run E (commit a258b91)
+.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run E (commit 0eed417)
    :header-rows: 1
 
    * - corner
@@ -342,7 +342,7 @@ slack is time by which its data may change early.
 
 .. generated table: ports_func
 
-.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run E (commit a258b91)
+.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run E (commit 0eed417)
    :header-rows: 1
 
    * - group
@@ -383,7 +383,7 @@ slack is time by which its data may change early.
 
 .. generated table: ports_shift
 
-.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run E (commit a258b91)
+.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run E (commit 0eed417)
    :header-rows: 1
 
    * - group
@@ -431,7 +431,7 @@ repeats them.
 
 .. generated table: references
 
-.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run E (commit a258b91)
+.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run E (commit 0eed417)
    :header-rows: 1
 
    * - mode
@@ -507,7 +507,7 @@ differs from the block's longest by the same 5%.
 
 .. generated table: models
 
-.. list-table:: Model against the block at slow_1p08V_125C (ns), run E (commit a258b91)
+.. list-table:: Model against the block at slow_1p08V_125C (ns), run E (commit 0eed417)
    :header-rows: 1
 
    * - port
@@ -565,7 +565,7 @@ differs from the block's longest by the same 5%.
      - 3.516
      - 3.060
 
-.. list-table:: Model against the block at typ_1p20V_25C (ns), run E (commit a258b91)
+.. list-table:: Model against the block at typ_1p20V_25C (ns), run E (commit 0eed417)
    :header-rows: 1
 
    * - port
@@ -623,7 +623,7 @@ differs from the block's longest by the same 5%.
      - 2.248
      - 1.944
 
-.. list-table:: Model against the block at fast_1p32V_m40C (ns), run E (commit a258b91)
+.. list-table:: Model against the block at fast_1p32V_m40C (ns), run E (commit 0eed417)
    :header-rows: 1
 
    * - port
@@ -779,7 +779,7 @@ on a synchronizer's first stage.
 
 .. generated table: scan
 
-.. list-table:: Scan chains from scan_in to scan_out, run E (commit a258b91)
+.. list-table:: Scan chains from scan_in to scan_out, run E (commit 0eed417)
    :header-rows: 1
 
    * - chain
@@ -845,7 +845,7 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. generated table: ir
 
-.. list-table:: Static IR drop at 38.6 mW, estimate, run E (commit a258b91)
+.. list-table:: Static IR drop at 38.6 mW, estimate, run E (commit 0eed417)
    :header-rows: 1
 
    * - rail
