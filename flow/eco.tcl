@@ -70,50 +70,53 @@ global_route -start_incremental
 # put the registers 0.647 ns apart after routing. A leaf net whose earliest register is more
 # than ECO_SKEW_TARGET ahead of the latest gets delay buffers in front of its registers, as long
 # as its own latest register stays behind the tree's latest.
-set step_delay 0.1
-set leaves {}
-set latest 0.0
-foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
+# The second round only repairs.
+if {$::env(ECO_SKEW)} {
+    set step_delay 0.1
+    set leaves {}
+    set latest 0.0
+    foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set net [$iterm getNet]
+        if {[dict exists $leaves $net]} {
+            lassign [dict get $leaves $net] low high pins
+            dict set leaves $net [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [concat $pins [list $pin]]]
+        } else {
+            dict set leaves $net [list $arrival $arrival [list $pin]]
+        }
     }
-    set arrival [get_property $pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set net [$iterm getNet]
-    if {[dict exists $leaves $net]} {
-        lassign [dict get $leaves $net] low high pins
-        dict set leaves $net [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [concat $pins [list $pin]]]
-    } else {
-        dict set leaves $net [list $arrival $arrival [list $pin]]
+    set earliest [tcl::mathfunc::min {*}[lmap span [dict values $leaves] {lindex $span 0}]]
+    utl::info FLW 954 "pix_clk registers from [format %.3f $earliest] to [format %.3f $latest] ns on extracted parasitics."
+    set added 0
+    dict for {net span} $leaves {
+        lassign $span low high pins
+        set count [expr {min(int(ceil(($latest - $::env(ECO_SKEW_TARGET) - $low) / $step_delay)),
+                             int(($latest - $high) / $step_delay))}]
+        if {$count < 1} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+                -buffer_name skew_eco -net_name skew_eco_net]
+            [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+            incr added
+        }
     }
+    utl::info FLW 955 "$added skew buffers added on the routed tree."
 }
-set earliest [tcl::mathfunc::min {*}[lmap span [dict values $leaves] {lindex $span 0}]]
-utl::info FLW 954 "pix_clk registers from [format %.3f $earliest] to [format %.3f $latest] ns on extracted parasitics."
-set added 0
-dict for {net span} $leaves {
-    lassign $span low high pins
-    set count [expr {min(int(ceil(($latest - $::env(ECO_SKEW_TARGET) - $low) / $step_delay)),
-                         int(($latest - $high) / $step_delay))}]
-    if {$count < 1} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-            -buffer_name skew_eco -net_name skew_eco_net]
-        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-        incr added
-    }
-}
-utl::info FLW 955 "$added skew buffers added on the routed tree."
 
 # The clock tree and the trunk keep their cells and wiring during the repair.
 foreach net [$block getNets] {
@@ -122,6 +125,10 @@ foreach net [$block getNets] {
     }
 }
 
+# New buffers drive wires that the repair cannot see until they are routed and extracted, so
+# the weakest buffer is left out. In run F a new sg13g2_buf_1 on a configuration net met its
+# limits with no wire and reached 1.53 ns of slew once routed.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -40,36 +40,43 @@ route: cts
 # Repair with extracted parasitics on the routed database, whose result stands in for the
 # router's own. Each database is extracted first, which also finds any loaded net that is open.
 # The repair's detailed routing once left two trunk nets open without a marker, so such nets
-# are routed again from scratch, and make stops if the result is still open.
+# are routed again from scratch, and make stops if the result is still open. The first round
+# also trims skew. A second round repairs what the first round's new nets show once they are
+# routed and extracted (in run F, 0.32 ns of setup on a new fan-out buffer).
 eco: $(FLOW_OBJECTS)/eco.done
 
-define extract
-	EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null \
-	    || { tail -n 3 $(FLOW_LOGS)/$(1)_extract.log; false; }
+extract_odb = EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null
+
+# Sets stem to the checked database: the one given, or its reroute.
+define checked
+	stem=$(1); \
+	if ! $(call extract_odb,$${stem}); then \
+	    tail -n 2 $(FLOW_LOGS)/$${stem}_extract.log; \
+	    test -s $(FLOW_OBJECTS)/$${stem}_opens.txt || exit 1; \
+	    REROUTE_INPUT=$$stem REROUTE_OUTPUT=$${stem}_reroute $(ORFS) run RUN_SCRIPT=flow/reroute.tcl \
+	        RUN_LOG_NAME_STEM=$${stem}_reroute > /dev/null || { grep "ERROR" $(FLOW_LOGS)/$${stem}_reroute.log; exit 1; }; \
+	    stem=$${stem}_reroute; \
+	    $(call extract_odb,$${stem}) || { tail -n 2 $(FLOW_LOGS)/$${stem}_extract.log; exit 1; }; \
+	fi; \
+	echo "checked $$stem"
 endef
 
-$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_4_eco.odb flow/extract.tcl flow/reroute.tcl
-	rm -f $(FLOW_RESULTS)/5_5_reroute.odb
-	if $(call extract,5_4_eco); then \
-	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	    cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	else \
-	    test -s $(FLOW_OBJECTS)/5_4_eco_opens.txt && \
-	    REROUTE_INPUT=5_4_eco REROUTE_OUTPUT=5_5_reroute $(ORFS) run RUN_SCRIPT=flow/reroute.tcl \
-	        RUN_LOG_NAME_STEM=5_5_reroute > /dev/null && \
-	    $(call extract,5_5_reroute) && \
-	    cp $(FLOW_RESULTS)/5_5_reroute.odb $(FLOW_RESULTS)/5_route.odb && \
-	    cp $(FLOW_RESULTS)/5_5_reroute.sdc $(FLOW_RESULTS)/5_route.sdc || exit 1; \
-	fi
-	touch $@
+define eco_round
+	ECO_INPUT=$$stem ECO_OUTPUT=$(1) ECO_SKEW=$(2) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) > /dev/null \
+	    || { grep "ERROR\|FLW-095" $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	grep "FLW-095" $(FLOW_LOGS)/$(1).log
+endef
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl
-	rm -f $@ $(FLOW_OBJECTS)/5_3_fillcell*.spef
-	$(call extract,5_3_fillcell)
-	ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	    || { grep "ERROR\|FLW-095" $(FLOW_LOGS)/5_4_eco.log; false; }
-	grep "FLW-095" $(FLOW_LOGS)/5_4_eco.log
-	test -f $@
+$(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/reroute.tcl
+	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_5_eco*.odb $(FLOW_RESULTS)/5_3_fillcell_reroute.odb
+	$(call checked,5_3_fillcell); \
+	$(call eco_round,5_4_eco,1); \
+	$(call checked,5_4_eco); \
+	$(call eco_round,5_5_eco,0); \
+	$(call checked,5_5_eco); \
+	cp $(FLOW_RESULTS)/$$stem.odb $(FLOW_RESULTS)/5_route.odb && \
+	cp $(FLOW_RESULTS)/$$stem.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	touch $@
 
 finish: route
 	$(ORFS) finish
