@@ -126,6 +126,7 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ANTENNA_MARGIN = 10
 export ECO_SKEW_TARGET = 0.45
+export ECO_SKEW_SETUP_RESERVE = 0.3
 
 # Decap cells next to routed Metal1 break M1.b, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -66,6 +66,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
 
+# Nets that the repair adds or changes lose their extracted parasitics. With placement as the
+# estimate behind the SPEF they get wire estimates, where they had none before, and in run F
+# the repair's view of setup was 0.53 ns better than sign-off's. The estimate must follow the
+# start of incremental routing, or the first new buffer stops with EST-0104.
+estimate_parasitics -placement
+read_parasitics $::env(OBJECTS_DIR)/$::env(ECO_INPUT)
+
 # Skew on extracted parasitics. The tree was trimmed on placement estimates, which in run E
 # put the registers 0.647 ns apart after routing. A leaf net whose earliest register is more
 # than ECO_SKEW_TARGET ahead of the latest gets delay buffers in front of its registers, as long
@@ -97,6 +104,23 @@ if {$::env(ECO_SKEW)} {
         lassign $span low high pins
         set count [expr {min(int(ceil(($latest - $::env(ECO_SKEW_TARGET) - $low) / $step_delay)),
                              int(($latest - $high) / $step_delay))}]
+        if {$count < 1} {
+            continue
+        }
+
+        # A later clock costs the paths that these registers launch, so their setup slack,
+        # less ECO_SKEW_SETUP_RESERVE, bounds the delay. In run F the skew buffers in front of
+        # the ratio shadow registers made them the worst start points.
+        set launch_slack 1e9
+        foreach pin $pins {
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                set slack [get_property $output slack_max]
+                if {[string is double -strict $slack]} {
+                    set launch_slack [expr {min($launch_slack, $slack)}]
+                }
+            }
+        }
+        set count [expr {min($count, int(floor(($launch_slack - $::env(ECO_SKEW_SETUP_RESERVE)) / $step_delay)))}]
         if {$count < 1} {
             continue
         }
