@@ -122,7 +122,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 # so it now asks for the flow's own hold margin.
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 15
-export ECO_SETUP_MARGIN = 0.05
+# Setup is repaired to 0.4 ns in the rounds' own view. Run F's second round saw +0.287 ns and
+# sign-off read -0.129 ns on the same path, through a fan-out buffer that the round had added.
+export ECO_SETUP_MARGIN = 0.4
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ANTENNA_MARGIN = 10
 export ECO_SKEW_TARGET = 0.45
