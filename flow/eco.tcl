@@ -153,8 +153,16 @@ foreach net [$block getNets] {
 # the weakest buffer is left out. In run F a new sg13g2_buf_1 on a configuration net met its
 # limits with no wire and reached 1.53 ns of slew once routed.
 set_dont_use sg13g2_buf_1
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# The last round only resizes for setup, so that no net loses its extracted parasitics on the
+# way to sign-off. Run F's second round added a fan-out buffer on the ratio shadow net whose
+# estimate came out 0.56 ns better than sign-off's reading.
+if {$::env(ECO_SIZE_ONLY)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,swap" -verbose
+} else {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_eco "Repaired"
 foreach net [$block getNets] {

@@ -42,7 +42,8 @@ route: cts
 # The repair's detailed routing once left two trunk nets open without a marker, so such nets
 # are routed again from scratch, and make stops if the result is still open. The first round
 # also trims skew. A second round repairs what the first round's new nets show once they are
-# routed and extracted (in run F, 0.32 ns of setup on a new fan-out buffer).
+# routed and extracted (in run F, 0.32 ns of setup on a new fan-out buffer). The third round
+# only resizes for setup, so that every net it times carries extracted parasitics.
 eco: $(FLOW_OBJECTS)/eco.done
 
 extract_odb = EXTRACT_ODB=$(1).odb $(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract > /dev/null
@@ -62,18 +63,21 @@ define checked
 endef
 
 define eco_round
-	ECO_INPUT=$$stem ECO_OUTPUT=$(1) ECO_SKEW=$(2) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) > /dev/null \
+	ECO_INPUT=$$stem ECO_OUTPUT=$(1) ECO_SKEW=$(2) ECO_SIZE_ONLY=$(3) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) > /dev/null \
 	    || { grep "ERROR\|FLW-095" $(FLOW_LOGS)/$(1).log; exit 1; }; \
 	grep "FLW-095" $(FLOW_LOGS)/$(1).log
 endef
 
 $(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/reroute.tcl
-	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_5_eco*.odb $(FLOW_RESULTS)/5_3_fillcell_reroute.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco*.odb $(FLOW_RESULTS)/5_5_eco*.odb $(FLOW_RESULTS)/5_6_eco*.odb \
+	    $(FLOW_RESULTS)/5_3_fillcell_reroute.odb
 	$(call checked,5_3_fillcell); \
-	$(call eco_round,5_4_eco,1); \
+	$(call eco_round,5_4_eco,1,0); \
 	$(call checked,5_4_eco); \
-	$(call eco_round,5_5_eco,0); \
+	$(call eco_round,5_5_eco,0,0); \
 	$(call checked,5_5_eco); \
+	$(call eco_round,5_6_eco,0,1); \
+	$(call checked,5_6_eco); \
 	cp $(FLOW_RESULTS)/$$stem.odb $(FLOW_RESULTS)/5_route.odb && \
 	cp $(FLOW_RESULTS)/$$stem.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	touch $@
