@@ -108,5 +108,33 @@ slack of each leaf's registers less 0.3 ns. A second round without the
 skew step follows the first, and each round's result passes the open-net
 check.
 
-Not run on run F: DRC (started on run F's GDS afterwards, see
-``09_closing_run``), mutants and coverage, which the RTL does not change.
+These rounds were tried outside make on run F's routed database (the
+scripts of f6e63a9 and 2054d44). The first round read setup +0.217 ns
+and repaired to +0.319 ns, and the second round read +0.287 ns on the
+first round's extracted result, all in the rounds' own words. Sign-off
+then read -0.129 ns, and -0.158 ns with the setup margin raised to 0.4 ns,
+both on the ratio shadow register. The second round had again split that
+register's fan-out net, and the estimate of the new net was far below its
+routed 330 fF. A third round that only resizes for setup agreed with
+sign-off on its input and fixed it::
+
+    [INFO FLW-0950] Routed: setup -0.158 ns, hold 0.101 ns, slew 7, capacitance 1.
+    [INFO FLW-0950] Repaired: setup 0.403 ns, hold 0.101 ns, slew 7, capacitance 1.
+    [INFO FLW-0951] 7 nets changed by the repair lose their wires.
+    [INFO FLW-0973] Every loaded net is routed to all of its pins.
+
+    PASS  antenna      1 of 1 items passed, 54 s
+    PASS  parasitics   3 of 3 items passed, 68 s
+    PASS  electrical   19 of 19 items passed, 68 s
+    PASS  slack        39 of 39 items passed, 68 s
+    PASS  clocks       16 of 16 items passed, 101 s
+
+The flow now runs the three rounds in make (d41610b). The slew and
+capacitance counts in the rounds' lines are against the flow's tighter
+limits (1.2 ns, and the SRAM pins at 0.45 ns and 45 fF), not sign-off's.
+
+Not run on run F: mutants and coverage, which the RTL does not change,
+and DRC on the final GDS of run F, which was started separately (see
+``09_closing_run``). Run G, a ``make signoff`` from a clean checkout of
+f6e63a9 and then of 2054d44, was stopped twice in its flow when these
+tests showed that its repair rounds would leave the setup miss.

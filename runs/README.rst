@@ -121,3 +121,33 @@ is standard-cell area without the six macros (900,614 um2).
      - 0 (router before the repair); 3 M5.d on the final GDS
      - 601,118
      - :doc:`07_clean_signoff`
+   * - run F, port registers at their pins, scan enable tree, skew trimmed in the first repair round
+     - 471cc34 to 6967e06, from a copy of the working tree
+     - final database, sign-off without drc, mutants, coverage
+     - -0.321 (sign-off)
+     - -0.387 over 4 endpoints
+     - +0.067 at fast (flow, sign-off's extraction)
+     - 0
+     - 0 (router); front, wells and back groups clean
+     - not read
+     - :doc:`08_closure`
+   * - run F, second and third rounds tried outside make
+     - f6e63a9, 2054d44, d41610b
+     - repaired routed database, sign-off slack, clocks, electrical, antenna
+     - +0.403 (sign-off)
+     - 0
+     - +0.098 at fast (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`08_closure`
+   * - run G, clean ``make signoff``
+     - f6e63a9, then 2054d44
+     - stopped in the flow both times
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`08_closure`
