@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` holds the main
 figures of the last whole sign-off run, written by ``make signoff
-SIGNOFF_ARGS=--record`` (run E). Timing is at the slow corner
+SIGNOFF_ARGS=--record`` (run H). Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -151,3 +151,13 @@ is standard-cell area without the six macros (900,614 um2).
      -
      -
      - :doc:`08_closure`
+   * - run H, clean ``make signoff``, three repair rounds
+     - d41610b
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.363 (sign-off)
+     - 0
+     - +0.098 at fast, +0.247 at slow
+     - 0
+     - 0
+     - 610,366
+     - :doc:`09_closing_run`

@@ -10,48 +10,47 @@ SG13G2 as one level, `pennon_hdr`, at 115 MHz, with six 512x64 SRAM macros.
 
 ![Routed layout of pennon_hdr](doc/figures/layout.png)
 
-The routed layout of run E: the four row buffers in the west column, the
+The routed layout of run H: the four row buffers in the west column, the
 two alignment macros at the east edge, the logic between and below them.
 `doc/figures/placement.png` shows the placement of the same run.
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` (run E, see
-`runs/07_clean_signoff.rst`) started from a clean checkout and reached GDS
-and a whole sign-off verdict, `SIGNOFF FAIL pennon_hdr (not signed off): 14 passed`. Setup and hold pass in both
-modes at every corner. It misses routing, LVS and DRC (two trunk nets opened by
-the repair round on the routed database), two antenna nets, 12 slew and 2
-capacitance pins, and the clock-pin slew at typical on 5 pins. Seven checks
-(rtl, equiv, structure, crossings, power, IR and the final gate simulation)
-could not read the final netlist, where 112 clock delay buffers share their
-names with their output nets, and the same clash left 91 nets without full
-parasitics. On a copy of the database with only those nets renamed, all
-seven pass. Of the project's own scripts, the `alias_recursion` slack, the floorplan checks and the four-state simulation pass, and the pix_clk skew misses (0.647 ns against 0.6). All figures below come from run E, commit a289092,
-unless the row says otherwise, and `runs/signoff.csv` holds its main figures. Later commits change the flow only where
-`runs/07_clean_signoff.rst` says.
+The design is **signed off**. Run H, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit d41610b, ran
+uninterrupted and ended with
 
-| target | limit | run E | source |
+    SIGNOFF PASS pennon_hdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the project's own scripts (insertion and skew, `alias_recursion`
+slack, floorplan checks, four-state simulation, scan shift) all passed in
+it. `signoff/pending` is empty. Every figure below comes from run H
+(`runs/09_closing_run.rst`, `runs/signoff.csv`); later commits change only
+documents and records. Still open: the release run (`signoff run
+--release` on a tagged release commit) has not been made, so there is no
+`v1.0` tag yet, and `doc/integration.rst` still quotes run E's figures.
+
+| target | limit | run H | source |
 |---|---|---|---|
-| pix_clk setup | slack 0 or more | +0.080 ns (func, slow) | sign-off |
-| `alias_recursion` path group, slow corner | positive slack | +1.373 ns | `make routed-timing-report` |
-| hold | 0 ns or more | +0.001 ns (func, fast), +0.268 ns (slow) | sign-off |
-| clock insertion, slow corner | at most 2.7 ns | 1.771 to 2.417 ns (fast corner 0.820 to 1.286 ns) | `make clock-tree-report` |
-| skew across pix_clk flops | at most 0.6 ns | 0.647 ns (fails) | `make clock-tree-report` |
-| port-register skew, clock-pin slew | sign-off's bars | port skew passes; 507.63 ps at typical on 5 pins (fails) | sign-off |
-| slew, capacitance, fan-out | Liberty, and 8 | 12 slew and 2 capacitance pins over, fan-out passes | sign-off |
-| routing, antenna | clean | 2 open trunk nets, 3 Metal5 minimum-area markers; 2 antenna nets | sign-off |
-| DRC, LVS | clean | 3 M5.d markers at the trunk breaks, nothing else; LVS fails on the 2 open nets | sign-off |
-| static IR drop | 3% per rail | not run on run E (netlist unreadable); 0.061% on a copy with the delay nets renamed | sign-off |
-| RTL and netlist | equal | rtl, equiv, structure, crossings and the final gate simulation could not read the netlist; all pass on a copy with the delay nets renamed | sign-off |
+| pix_clk setup | slack 0 or more | +0.363 ns (func, slow) | sign-off |
+| `alias_recursion` path group, slow corner | positive slack | +1.238 ns | `make routed-timing-report` |
+| hold | 0 ns or more | +0.098 ns (fast), +0.247 ns (slow) | sign-off |
+| clock insertion, slow corner | at most 2.7 ns | 1.919 to 2.498 ns (fast corner 0.849 to 1.218 ns) | `make clock-tree-report` |
+| skew across pix_clk flops | at most 0.6 ns | 0.579 ns (sign-off's own figure 0.551 ns) | `make clock-tree-report` |
+| port-register skew, clock-pin slew | sign-off's bars | 0.207 ns; 73.2 ps at typical | sign-off |
+| slew, capacitance, fan-out | Liberty, and 8 | pass | sign-off |
+| routing, antenna, DRC, LVS | clean | clean, 0 markers | sign-off |
+| static IR drop | 3% per rail | 0.167% (2.00 mV) at 39.35 mW | sign-off |
+| RTL and netlist | equal | rtl, equiv, structure, crossings and gate simulation pass on the final netlist | sign-off |
 | throughput | 1.0 pixel per cycle while short rows stream | 1.0 (`FIGURE pixels_per_cycle`) | bench `workload` |
-| cells as placed | about 31,000 (locked ceiling 62,000) | 40,894 after synthesis, 39,274 routed (5,624 buffers and delay cells, 805 ties); `FILTERS = 2` | synthesis report, final netlist |
-| die | 3:2, 52% starting utilization | 2,048.67 x 1,365.78 um (2,798,033 um2), 52.05% | `scripts/check_floorplan.py` |
-| scan | 8 chains balanced within one flop | 8 chains of 464 to 465 flops, 16 lockup latches; routed netlist shifts on a copy with the delay nets renamed | `make scan-sim` |
-| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | 11 of 11 runs; 100% (2 exclusions); 29 of 30 and 18 of 20 | sign-off |
+| cells as placed | about 39,000 (locked ceiling 62,000 after synthesis) | 40,888 after synthesis, 40,067 routed; `FILTERS = 2` | sign-off |
+| die | frozen 2,048.67 x 1,365.78 um (at most 2,798,100 um2) | 2,798,033 um2, 52.05% starting utilization | `scripts/check_floorplan.py` |
+| port registers | within 150 um of their pins | farthest 147 um (`m_axis`), 132 um (`s_axil`), 102 um (`s_axis`) | `scripts/check_floorplan.py` |
+| scan | 8 chains balanced within one flop | 8 chains of 464 to 465 flops, 16 lockup latches, shift passes on the routed netlist | `make scan-sim` |
+| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% (2 exclusions); 29 of 30 and 18 of 20 | sign-off |
 
-The commit proposed as RTL freeze is a289092 (its RTL is that of
-2d76f3c), with the die outline above. Open items and their figures stand
-in `signoff/pending`, and run records in `runs/`.
+The RTL was frozen at a289092 (its RTL is that of 2d76f3c), and the
+outline with it. Run records are in `runs/`.
 
 ## Using it
 
@@ -65,7 +64,7 @@ synthesis through placement with its constraint and floorplan checks, and
 `signoff run --early` on the placed database.
 
 Other targets: `make model` regenerates the test cases from the reference
-model; `make synth`, `floorplan`, `place`, `cts`, `route` (which ends with one round of repair on the routed database, `make eco`) and `finish` run
+model; `make synth`, `floorplan`, `place`, `cts`, `route` (which ends with three repair rounds on the routed database, `make eco`) and `finish` run
 the flow stages (`NUM_CORES`, default 8); `make timing-report` and
 `routed-timing-report` report timing with the recursion group on its own;
 `make clock-tree-report` measures insertion and skew; `make scan-sim`
