@@ -8,12 +8,10 @@ it expects the chip to bring two related clocks, two asynchronous resets,
 the test controls and power on TopMetal1. Ports and registers are in
 :doc:`interface`, and what the block computes is in :doc:`specification`.
 
-The figures on this page come from run E (the database of commit a289092,
-with its 112 clock delay nets renamed so that the netlist can be read, see
-``runs/07_clean_signoff.rst``). Run E is not signed off, so every figure here
-stands until the final run replaces it. The tables marked as generated are
-rewritten by a script from the views of a run, and the last section lists the
-commands.
+The figures on this page come from run H, the signed-off ``make signoff``
+of commit d41610b (see ``runs/09_closing_run.rst``). The tables marked as
+generated are rewritten by a script from the views of a run, and the last
+section lists the commands. A few sentences quote earlier runs, and say so.
 
 Hand-off views
 --------------
@@ -83,7 +81,7 @@ AXI4-Lite slave on the south edge, west half.
 
 .. generated table: pins
 
-.. list-table:: Pin groups of run E (commit 0eed417)
+.. list-table:: Pin groups of run H (commit d41610b)
    :header-rows: 1
 
    * - group
@@ -194,7 +192,7 @@ model gives the chip, without derate.
 
 .. generated table: clocks
 
-.. list-table:: Clock insertion from the pins (ns), run E (commit 0eed417)
+.. list-table:: Clock insertion from the pins (ns), run H (commit d41610b)
    :header-rows: 1
 
    * - corner
@@ -204,23 +202,23 @@ model gives the chip, without derate.
      - cfg_clk registers (mean)
      - model's pix_clk tree path
    * - slow_1p08V_125C
-     - 1.702 to 2.409 (2.012)
-     - 0.708
-     - 1.475 to 1.578
-     - 1.728 to 1.947 (1.820)
-     - 1.404 to 2.295
+     - 1.802 to 2.381 (2.007)
+     - 0.579
+     - 1.478 to 1.575
+     - 1.522 to 1.878 (1.659)
+     - 1.407 to 2.267
    * - typ_1p20V_25C
-     - 1.099 to 1.646 (1.338)
-     - 0.546
-     - 0.958 to 1.015
-     - 1.095 to 1.248 (1.165)
-     - 0.912 to 1.567
+     - 1.163 to 1.622 (1.313)
+     - 0.460
+     - 0.954 to 1.012
+     - 0.971 to 1.201 (1.063)
+     - 0.908 to 1.545
    * - fast_1p32V_m40C
-     - 0.757 to 1.195 (0.949)
-     - 0.437
-     - 0.675 to 0.710
-     - 0.760 to 0.863 (0.806)
-     - 0.643 to 1.138
+     - 0.808 to 1.177 (0.921)
+     - 0.369
+     - 0.668 to 0.706
+     - 0.676 to 0.823 (0.734)
+     - 0.636 to 1.121
 
 .. end of generated table
 
@@ -228,9 +226,9 @@ The tone mapper must match the ``pix_clk`` insertion, which the
 specification limits to 2.7 ns at the slow corner. Port budgets count from
 the mean arrival at the block's registers, so the chip's registers that face
 the block should see their edge at about the arrival at the ``pix_clk`` pin
-plus the register mean in the table. The skew of run E (0.708 ns at the slow corner
-with sign-off's extraction) misses the specification's 0.6 ns, see
-``runs/07_clean_signoff.rst``.
+plus the register mean in the table. Run H's skew across the ``pix_clk``
+flops is 0.579 ns at the slow corner on sign-off's extraction, within the
+specification's 0.6 ns (``runs/09_closing_run.rst``).
 
 The chip must also keep the two clock pins in phase. A ``cfg_clk`` edge that
 reaches its pin early eats the hold slack of the paths from ``cfg_clk`` to
@@ -242,7 +240,7 @@ two pins.
 
 .. generated table: crossings
 
-.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run E (commit 0eed417)
+.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run H (commit d41610b)
    :header-rows: 1
 
    * - corner
@@ -253,31 +251,31 @@ two pins.
      - cfg_clk may lead by
      - cfg_clk may lag by
    * - slow_1p08V_125C
-     - 2.160
-     - 0.661
-     - 4.789
-     - 0.382
-     - 0.382
-     - 0.661
+     - 1.740
+     - 1.220
+     - 4.780
+     - 0.381
+     - 0.381
+     - 1.220
    * - typ_1p20V_25C
-     - 2.800
-     - 0.406
-     - 6.266
-     - 0.215
-     - 0.215
-     - 0.406
+     - 2.652
+     - 0.731
+     - 6.273
+     - 0.204
+     - 0.204
+     - 0.731
    * - fast_1p32V_m40C
-     - 3.207
-     - 0.255
-     - 7.089
-     - 0.102
-     - 0.102
-     - 0.255
+     - 3.147
+     - 0.455
+     - 7.101
+     - 0.103
+     - 0.103
+     - 0.455
 
 .. end of generated table
 
-At run E the fast corner binds: ``cfg_clk`` must reach its pin no more than
-about 0.10 ns before ``pix_clk`` and no more than 0.25 ns after it.
+At run H the fast corner binds: ``cfg_clk`` must reach its pin no more than
+about 0.10 ns before ``pix_clk`` and no more than 0.45 ns after it.
 
 Port timing
 -----------
@@ -342,83 +340,83 @@ slack is time by which its data may change early.
 
 .. generated table: ports_func
 
-.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run E (commit 0eed417)
+.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run H (commit d41610b)
    :header-rows: 1
 
    * - group
      - setup
      - hold
    * - ``pix_rst_n``
-     - 8.081 (slow, ``pix_rst_n``)
+     - 8.175 (slow, ``pix_rst_n``)
      - not timed
    * - ``cfg_rst_n``
-     - 8.011 (slow, ``cfg_rst_n``)
+     - 8.216 (slow, ``cfg_rst_n``)
      - not timed
    * - sensor stream inputs
-     - 1.150 (slow, ``s_axis_tuser[1]``)
-     - 0.117 (fast, ``s_axis_tdata[11]``)
+     - 1.409 (slow, ``s_axis_tuser[0]``)
+     - 0.235 (fast, ``s_axis_tuser[0]``)
    * - ``s_axis_tready``
-     - 1.378 (slow, ``s_axis_tready``)
-     - 0.207 (fast, ``s_axis_tready``)
+     - 2.381 (slow, ``s_axis_tready``)
+     - 0.181 (fast, ``s_axis_tready``)
    * - pixel stream outputs
-     - 1.050 (slow, ``m_axis_tuser``)
-     - 0.347 (fast, ``m_axis_tdata[38]``)
+     - 0.555 (slow, ``m_axis_tdata[20]``)
+     - 0.185 (fast, ``m_axis_tdata[2]``)
    * - ``m_axis_tready``
-     - 1.331 (slow, ``m_axis_tready``)
-     - 0.541 (fast, ``m_axis_tready``)
+     - 2.095 (slow, ``m_axis_tready``)
+     - 0.365 (fast, ``m_axis_tready``)
    * - AXI4-Lite inputs
-     - 3.419 (slow, ``s_axil_wstrb[0]``)
-     - 0.113 (fast, ``s_axil_awaddr[5]``)
+     - 3.182 (slow, ``s_axil_wstrb[0]``)
+     - 0.106 (fast, ``s_axil_wdata[28]``)
    * - AXI4-Lite outputs
-     - 7.222 (slow, ``s_axil_rdata[1]``)
-     - 0.182 (fast, ``s_axil_awready``)
+     - 7.091 (slow, ``s_axil_rdata[17]``)
+     - 0.166 (fast, ``s_axil_arready``)
    * - ``scan_in``
-     - 2.209 (slow, ``scan_in[3]``)
-     - 0.173 (fast, ``scan_in[6]``)
+     - 2.461 (slow, ``scan_in[4]``)
+     - 0.195 (fast, ``scan_in[6]``)
    * - ``scan_out``
-     - 2.026 (slow, ``scan_out[1]``)
-     - 0.261 (fast, ``scan_out[6]``)
+     - 2.671 (slow, ``scan_out[6]``)
+     - 0.224 (fast, ``scan_out[2]``)
 
 .. end of generated table
 
 .. generated table: ports_shift
 
-.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run E (commit 0eed417)
+.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run H (commit d41610b)
    :header-rows: 1
 
    * - group
      - setup
      - hold
    * - ``pix_rst_n``
-     - 12.867 (slow, ``pix_rst_n``)
+     - 12.495 (slow, ``pix_rst_n``)
      - not timed
    * - ``cfg_rst_n``
-     - 10.572 (slow, ``cfg_rst_n``)
+     - 10.582 (slow, ``cfg_rst_n``)
      - not timed
    * - sensor stream inputs
-     - 32.455 (slow, ``s_axis_tuser[1]``)
-     - 0.117 (fast, ``s_axis_tdata[11]``)
+     - 32.714 (slow, ``s_axis_tuser[0]``)
+     - 0.235 (fast, ``s_axis_tuser[0]``)
    * - ``s_axis_tready``
-     - 13.383 (slow, ``s_axis_tready``)
-     - 0.207 (fast, ``s_axis_tready``)
+     - 14.321 (slow, ``s_axis_tready``)
+     - 0.181 (fast, ``s_axis_tready``)
    * - pixel stream outputs
-     - 13.055 (slow, ``m_axis_tuser``)
-     - 0.347 (fast, ``m_axis_tdata[38]``)
+     - 12.495 (slow, ``m_axis_tdata[20]``)
+     - 0.185 (fast, ``m_axis_tdata[2]``)
    * - ``m_axis_tready``
-     - 32.636 (slow, ``m_axis_tready``)
-     - 0.541 (fast, ``m_axis_tready``)
+     - 33.400 (slow, ``m_axis_tready``)
+     - 0.365 (fast, ``m_axis_tready``)
    * - AXI4-Lite inputs
-     - 26.029 (slow, ``s_axil_wstrb[0]``)
-     - 0.113 (fast, ``s_axil_awaddr[5]``)
+     - 25.791 (slow, ``s_axil_wstrb[0]``)
+     - 0.106 (fast, ``s_axil_wdata[28]``)
    * - AXI4-Lite outputs
-     - 10.572 (slow, ``s_axil_rdata[1]``)
-     - 0.182 (fast, ``s_axil_awready``)
+     - 10.582 (slow, ``s_axil_rdata[17]``)
+     - 0.166 (fast, ``s_axil_arready``)
    * - ``scan_in``
-     - 27.864 (slow, ``scan_in[3]``)
-     - 0.173 (fast, ``scan_in[6]``)
+     - 28.116 (slow, ``scan_in[4]``)
+     - 0.195 (fast, ``scan_in[6]``)
    * - ``scan_out``
-     - 27.681 (slow, ``scan_out[1]``)
-     - 0.261 (fast, ``scan_out[6]``)
+     - 28.325 (slow, ``scan_out[6]``)
+     - 0.224 (fast, ``scan_out[2]``)
 
 .. end of generated table
 
@@ -431,7 +429,7 @@ repeats them.
 
 .. generated table: references
 
-.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run E (commit 0eed417)
+.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run H (commit d41610b)
    :header-rows: 1
 
    * - mode
@@ -442,28 +440,28 @@ repeats them.
      - fast_1p32V_m40C
    * - func
      - ``cfg_clk``
-     - ``u_csr.gain_shift_q[0]$_SDFFE_PN0P_/CLK``
-     - -1.9
-     - +1.1
-     - -0.1
+     - ``u_csr.g_filter[1].g_word[0].word_q[10]$_SDFFE_PN0P_/CLK``
+     - +12.0
+     - +12.1
+     - +8.4
    * - func
      - ``pix_clk``
-     - ``u_filter_bank.presum_q[0][31]$_DFF_P_/CLK``
-     - -0.4
-     - +2.8
-     - -0.3
+     - ``u_chroma.pending_chroma1_q[10]$_DFF_P_/CLK``
+     - +0.7
+     - -0.0
+     - -0.9
    * - shift
      - ``cfg_clk``
-     - ``u_csr.gain_shift_q[0]$_SDFFE_PN0P_/CLK``
-     - -1.9
-     - +1.1
-     - -0.1
+     - ``u_csr.g_filter[1].g_word[0].word_q[10]$_SDFFE_PN0P_/CLK``
+     - +12.0
+     - +12.1
+     - +8.4
    * - shift
      - ``pix_clk``
-     - ``u_filter_bank.presum_q[0][31]$_DFF_P_/CLK``
-     - -0.4
-     - +2.8
-     - -0.3
+     - ``u_chroma.pending_chroma1_q[10]$_DFF_P_/CLK``
+     - +0.7
+     - -0.0
+     - -0.9
 
 .. end of generated table
 
@@ -507,7 +505,7 @@ differs from the block's longest by the same 5%.
 
 .. generated table: models
 
-.. list-table:: Model against the block at slow_1p08V_125C (ns), run E (commit 0eed417)
+.. list-table:: Model against the block at slow_1p08V_125C (ns), run H (commit d41610b)
    :header-rows: 1
 
    * - port
@@ -517,55 +515,55 @@ differs from the block's longest by the same 5%.
      - block longest
      - block shortest
    * - ``s_axis_tvalid``
-     - 1.104
-     - 1.252
+     - 1.213
+     - 1.348
      -
      -
      -
    * - ``s_axis_tdata[11]``
-     - -1.235
-     - -1.129
+     - -0.739
+     - -0.603
      -
      -
      -
    * - ``m_axis_tready``
-     - 0.495
-     - 0.732
+     - -0.188
+     - -0.029
      -
      -
      -
    * - ``s_axil_wdata[31]``
-     - -0.491
-     - -0.358
+     - -0.412
+     - -0.289
      -
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 4.493
-     - 4.718
-     - 2.544
+     - 3.535
+     - 3.712
+     - 2.417
    * - ``m_axis_tvalid``
      -
      -
-     - 4.713
-     - 4.950
-     - 3.405
+     - 4.201
+     - 4.412
+     - 2.947
    * - ``s_axil_rdata[0]``
      -
      -
-     - 3.588
-     - 3.769
-     - 2.336
+     - 3.668
+     - 3.852
+     - 2.142
    * - ``scan_out[0]``
      -
      -
-     - 3.345
-     - 3.516
-     - 3.060
+     - 2.985
+     - 3.139
+     - 2.771
 
-.. list-table:: Model against the block at typ_1p20V_25C (ns), run E (commit 0eed417)
+.. list-table:: Model against the block at typ_1p20V_25C (ns), run H (commit d41610b)
    :header-rows: 1
 
    * - port
@@ -575,55 +573,55 @@ differs from the block's longest by the same 5%.
      - block longest
      - block shortest
    * - ``s_axis_tvalid``
-     - 0.592
-     - 0.683
+     - 0.653
+     - 0.735
      -
      -
      -
    * - ``s_axis_tdata[11]``
-     - -0.821
-     - -0.755
+     - -0.507
+     - -0.421
      -
      -
      -
    * - ``m_axis_tready``
-     - 0.156
-     - 0.309
+     - -0.214
+     - -0.114
      -
      -
      -
    * - ``s_axil_wdata[31]``
-     - -0.370
-     - -0.286
+     - -0.309
+     - -0.232
      -
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 2.747
-     - 2.885
-     - 1.618
+     - 2.201
+     - 2.311
+     - 1.537
    * - ``m_axis_tvalid``
      -
      -
-     - 2.925
-     - 3.072
-     - 2.241
+     - 2.695
+     - 2.832
+     - 1.850
    * - ``s_axil_rdata[0]``
      -
      -
-     - 2.234
-     - 2.347
-     - 1.475
+     - 2.285
+     - 2.400
+     - 1.352
    * - ``scan_out[0]``
      -
      -
-     - 2.137
-     - 2.248
-     - 1.944
+     - 1.886
+     - 1.984
+     - 1.744
 
-.. list-table:: Model against the block at fast_1p32V_m40C (ns), run E (commit 0eed417)
+.. list-table:: Model against the block at fast_1p32V_m40C (ns), run H (commit d41610b)
    :header-rows: 1
 
    * - port
@@ -633,53 +631,53 @@ differs from the block's longest by the same 5%.
      - block longest
      - block shortest
    * - ``s_axis_tvalid``
-     - 0.303
-     - 0.362
+     - 0.361
+     - 0.415
      -
      -
      -
    * - ``s_axis_tdata[11]``
-     - -0.599
-     - -0.553
+     - -0.398
+     - -0.338
      -
      -
      -
    * - ``m_axis_tready``
-     - 0.004
-     - 0.109
+     - -0.210
+     - -0.143
      -
      -
      -
    * - ``s_axil_wdata[31]``
-     - -0.286
-     - -0.229
+     - -0.241
+     - -0.189
      -
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 1.806
-     - 1.897
-     - 1.115
+     - 1.467
+     - 1.541
+     - 1.063
    * - ``m_axis_tvalid``
      -
      -
-     - 1.946
-     - 2.044
-     - 1.559
+     - 1.847
+     - 1.941
+     - 1.232
    * - ``s_axil_rdata[0]``
      -
      -
-     - 1.484
-     - 1.560
-     - 1.005
+     - 1.517
+     - 1.594
+     - 0.917
    * - ``scan_out[0]``
      -
      -
-     - 1.439
-     - 1.515
-     - 1.329
+     - 1.261
+     - 1.328
+     - 1.178
 
 .. end of generated table
 
@@ -779,7 +777,7 @@ on a synchronizer's first stage.
 
 .. generated table: scan
 
-.. list-table:: Scan chains from scan_in to scan_out, run E (commit 0eed417)
+.. list-table:: Scan chains from scan_in to scan_out, run H (commit d41610b)
    :header-rows: 1
 
    * - chain
@@ -845,7 +843,7 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. generated table: ir
 
-.. list-table:: Static IR drop at 38.6 mW, estimate, run E (commit 0eed417)
+.. list-table:: Static IR drop at 39.4 mW, estimate, run H (commit d41610b)
    :header-rows: 1
 
    * - rail
@@ -854,14 +852,14 @@ and the chip's drop down to the stripes comes on top of it.
      - worst point
      - sign-off
    * - ``VSS``
-     - 0.060% (0.72 mV)
+     - 0.167% (2.00 mV)
      - 3%
-     - ``clkbuf_4_12__f_u_merge.gated_clk`` at (1806, 647) um
+     - ``clkbuf_5_14__f_u_chroma.gated_clk`` at (1230, 903) um
      - pass
    * - ``VDD``
-     - 0.061% (0.73 mV)
+     - 0.143% (1.71 mV)
      - 3%
-     - ``clkbuf_leaf_99_u_linebuf.u_unit_gate.gated_clk`` at (836, 809) um
+     - ``clkbuf_0_u_chroma.gated_clk`` at (1230, 915) um
      - pass
 
 .. end of generated table
