@@ -26,9 +26,10 @@ and the project's own scripts (insertion and skew, `alias_recursion`
 slack, floorplan checks, four-state simulation, scan shift) all passed in
 it. `signoff/pending` is empty. Every figure below comes from run H
 (`runs/09_closing_run.rst`, `runs/signoff.csv`); later commits change only
-documents and records. Still open: the release run (`signoff run
---release` on a tagged release commit) has not been made, so there is no
-`v1.0` tag yet, and `doc/integration.rst` still quotes run E's figures.
+documents and records. This commit is release 1.0 and carries the tag
+`v1.0`; its own clean `make signoff` and `signoff run --release` are recorded
+in `runs/` in the commits that follow it, and the README there gives their
+verdicts. `doc/integration.rst` quotes run H's views and figures.
 
 | target | limit | run H | source |
 |---|---|---|---|
