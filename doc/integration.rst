@@ -8,8 +8,10 @@ it expects the chip to bring two related clocks, two asynchronous resets,
 the test controls and power on TopMetal1. Ports and registers are in
 :doc:`interface`, and what the block computes is in :doc:`specification`.
 
-The figures on this page come from run H, the signed-off ``make signoff``
-of commit d41610b (see ``runs/09_closing_run.rst``). The tables marked as
+The figures on this page come from run I, the signed-off ``make signoff``
+of the release commit 329dce0, tagged ``v1.0`` (see ``runs/10_release.rst``).
+Its figures equal those of run H, the closing run of d41610b, whose
+database it rebuilt bit for bit. The tables marked as
 generated are rewritten by a script from the views of a run, and the last
 section lists the commands. A few sentences quote earlier runs, and say so.
 
@@ -81,7 +83,7 @@ AXI4-Lite slave on the south edge, west half.
 
 .. generated table: pins
 
-.. list-table:: Pin groups of run H (commit d41610b)
+.. list-table:: Pin groups of run I (commit 329dce0)
    :header-rows: 1
 
    * - group
@@ -172,6 +174,11 @@ The block needs no keep-out beyond its outline. A placement halo of about
 room to reach them. That value is the halo the flow gives the SRAMs and was
 not tried at a chip level.
 
+The GDS has filler cells but no metal or active fill. Sign-off did not check
+the kit's density rules on it (its DRC notes ``density was not checked``).
+The chip's fill must cover the block, and the chip's own DRC then judges
+density over the block.
+
 Clocks
 ------
 
@@ -192,7 +199,7 @@ model gives the chip, without derate.
 
 .. generated table: clocks
 
-.. list-table:: Clock insertion from the pins (ns), run H (commit d41610b)
+.. list-table:: Clock insertion from the pins (ns), run I (commit 329dce0)
    :header-rows: 1
 
    * - corner
@@ -226,9 +233,9 @@ The tone mapper must match the ``pix_clk`` insertion, which the
 specification limits to 2.7 ns at the slow corner. Port budgets count from
 the mean arrival at the block's registers, so the chip's registers that face
 the block should see their edge at about the arrival at the ``pix_clk`` pin
-plus the register mean in the table. Run H's skew across the ``pix_clk``
+plus the register mean in the table. Run I's skew across the ``pix_clk``
 flops is 0.579 ns at the slow corner on sign-off's extraction, within the
-specification's 0.6 ns (``runs/09_closing_run.rst``).
+specification's 0.6 ns (``runs/10_release.rst``).
 
 The chip must also keep the two clock pins in phase. A ``cfg_clk`` edge that
 reaches its pin early eats the hold slack of the paths from ``cfg_clk`` to
@@ -240,7 +247,7 @@ two pins.
 
 .. generated table: crossings
 
-.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run H (commit d41610b)
+.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run I (commit 329dce0)
    :header-rows: 1
 
    * - corner
@@ -274,7 +281,7 @@ two pins.
 
 .. end of generated table
 
-At run H the fast corner binds: ``cfg_clk`` must reach its pin no more than
+At run I the fast corner binds: ``cfg_clk`` must reach its pin no more than
 about 0.10 ns before ``pix_clk`` and no more than 0.45 ns after it.
 
 Port timing
@@ -340,7 +347,7 @@ slack is time by which its data may change early.
 
 .. generated table: ports_func
 
-.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run H (commit d41610b)
+.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run I (commit 329dce0)
    :header-rows: 1
 
    * - group
@@ -381,7 +388,7 @@ slack is time by which its data may change early.
 
 .. generated table: ports_shift
 
-.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run H (commit d41610b)
+.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run I (commit 329dce0)
    :header-rows: 1
 
    * - group
@@ -429,7 +436,7 @@ repeats them.
 
 .. generated table: references
 
-.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run H (commit d41610b)
+.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run I (commit 329dce0)
    :header-rows: 1
 
    * - mode
@@ -505,7 +512,7 @@ differs from the block's longest by the same 5%.
 
 .. generated table: models
 
-.. list-table:: Model against the block at slow_1p08V_125C (ns), run H (commit d41610b)
+.. list-table:: Model against the block at slow_1p08V_125C (ns), run I (commit 329dce0)
    :header-rows: 1
 
    * - port
@@ -563,7 +570,7 @@ differs from the block's longest by the same 5%.
      - 3.139
      - 2.771
 
-.. list-table:: Model against the block at typ_1p20V_25C (ns), run H (commit d41610b)
+.. list-table:: Model against the block at typ_1p20V_25C (ns), run I (commit 329dce0)
    :header-rows: 1
 
    * - port
@@ -621,7 +628,7 @@ differs from the block's longest by the same 5%.
      - 1.984
      - 1.744
 
-.. list-table:: Model against the block at fast_1p32V_m40C (ns), run H (commit d41610b)
+.. list-table:: Model against the block at fast_1p32V_m40C (ns), run I (commit 329dce0)
    :header-rows: 1
 
    * - port
@@ -758,8 +765,8 @@ dropped and sets ``REFUSED``.
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
 column tick that completes the window of the pair's odd pixel. ``L`` is 25
 cycles in this RTL, counted from the cycle in which the completing beat is
-accepted, as the bench measures it in every run of run E (``sink: output
-latency L = 25 cycles``).
+accepted, as the bench measures it in each of its 12 runs in run I, the
+release run (``sink: output latency L = 25 cycles``).
 
 Scan
 ----
@@ -777,7 +784,7 @@ on a synchronizer's first stage.
 
 .. generated table: scan
 
-.. list-table:: Scan chains from scan_in to scan_out, run H (commit d41610b)
+.. list-table:: Scan chains from scan_in to scan_out, run I (commit 329dce0)
    :header-rows: 1
 
    * - chain
@@ -843,7 +850,7 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. generated table: ir
 
-.. list-table:: Static IR drop at 39.4 mW, estimate, run H (commit d41610b)
+.. list-table:: Static IR drop at 39.4 mW, estimate, run I (commit 329dce0)
    :header-rows: 1
 
    * - rail

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the main
-figures of the last whole sign-off run, written by ``make signoff
-SIGNOFF_ARGS=--record`` (run H). Timing is at the slow corner
+figures of run H, written by ``make signoff SIGNOFF_ARGS=--record``. Run I,
+the release run, compared its figures with the file and matched all 17. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -161,3 +161,13 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 610,366
      - :doc:`09_closing_run`
+   * - run I, release 1.0: clean ``make signoff``, then ``signoff run --release``
+     - 329dce0 (``v1.0``)
+     - GDS, whole sign-off and release run, SIGNOFF PASS in both
+     - +0.363 (sign-off)
+     - 0
+     - +0.098 at fast, +0.247 at slow
+     - 0
+     - 0
+     - 610,366
+     - :doc:`10_release`

@@ -10,28 +10,49 @@ SG13G2 as one level, `pennon_hdr`, at 115 MHz, with six 512x64 SRAM macros.
 
 ![Routed layout of pennon_hdr](doc/figures/layout.png)
 
-The routed layout of run H: the four row buffers in the west column, the
-two alignment macros at the east edge, the logic between and below them.
-`doc/figures/placement.png` shows the placement of the same run.
+The routed layout of run H, which run I, the release run, rebuilt bit for bit:
+the four row buffers in the west column, the two alignment macros at the
+east edge, the logic between and below them. `doc/figures/placement.png`
+shows the placement of the same database.
 
 ## Status
 
-The design is **signed off**. Run H, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit d41610b, ran
-uninterrupted and ended with
+Release 1.0 is commit 329dce0, tagged `v1.0`, and it is **signed off**.
+Run I built it from a clean checkout with `make signoff NUM_CORES=8`. The
+run was uninterrupted and ended with
 
-    SIGNOFF PASS pennon_hdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and the project's own scripts (insertion and skew, `alias_recursion`
-slack, floorplan checks, four-state simulation, scan shift) all passed in
-it. `signoff/pending` is empty. Every figure below comes from run H
-(`runs/09_closing_run.rst`, `runs/signoff.csv`); later commits change only
-documents and records. This commit is release 1.0 and carries the tag
-`v1.0`; its own clean `make signoff` and `signoff run --release` are recorded
-in `runs/` in the commits that follow it, and the README there gives their
-verdicts. `doc/integration.rst` quotes run H's views and figures.
+and the project's own scripts all passed in it: insertion and skew, the
+`alias_recursion` slack, the floorplan checks, four-state simulation and scan
+shift. `signoff run signoff/pennon_hdr.toml --release` on the same build
+gave the same verdict, with `release = true` and no check left out.
+`signoff/pending` is empty. Run I rebuilt run H's database (commit d41610b)
+bit for bit, and its `record` check matched `runs/signoff.csv` from run H.
+Every figure below comes from run I (`runs/10_release.rst`). Later commits
+change only documents and records.
 
-| target | limit | run H | source |
+Closed: every target in the table below; no item is open. The weaknesses
+that remain, and what sign-off did not judge, are stated in
+`runs/10_release.rst` and `doc/integration.rst`:
+- The margins are small in two places. Skew is 0.579 ns against 0.6 ns.
+  The farthest `m_axis` port register is 147 um from its pin, against the
+  project's own 150 um bar.
+- The GDS has no metal fill, and density was not checked. The chip's fill
+  and DRC must cover the block.
+- The `--release` DRC leaves out the kit's extra rules, since the block has
+  over 10,000 cells. The `make signoff` run ran them with no marker.
+- One of 13,021 compare points in the RTL-to-netlist check
+  (`u_merge.scale_short_chroma1_q[24]`) was compared on 20,000 random
+  cycles, not proved.
+- The hand-off SDC matches sign-off to within 2.8 ps, not exactly. The
+  Liberty models have no OCV derates. The abstract LEF also blocks
+  TopMetal1 between the supply stripes.
+- The 4-edge minimum reset length is argued from the synchronizer design,
+  not demonstrated.
+- Three mutants survive. `tests/README.md` explains why no port shows them.
+
+| target | limit | run I (v1.0, 329dce0) | source |
 |---|---|---|---|
 | pix_clk setup | slack 0 or more | +0.363 ns (func, slow) | sign-off |
 | `alias_recursion` path group, slow corner | positive slack | +1.238 ns | `make routed-timing-report` |
