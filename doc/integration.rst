@@ -65,8 +65,9 @@ The target fails if any session or check fails. The checks are these:
   check that the SDC times, clock tree paths on both clocks, and every
   clock-to-output and insertion delay falling from slow to typical to fast.
 * ``scripts/check_handoff_sdc.tcl`` reads each hand-off SDC on the netlist in
-  a fresh ``sta`` that has never loaded the sign-off helper. It allows only
-  plain SDC commands and no message on reading, and requires the worst slack
+  a fresh ``sta`` that has never loaded the sign-off command's Tcl
+  procedures (``sdc.tcl``). It allows only plain SDC commands and no message
+  on reading, and requires the worst slack
   and port time at every port and corner to equal those of the project's SDC
   as openroad reads it on the database.
 
