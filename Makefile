@@ -38,6 +38,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/flow.mk
+-include eco/eco1.mk
 
 # Hand-off views from the final database, rebuilt whole into build/views with at most four
 # sessions at a time. RUN names the run in the manifest.

@@ -289,6 +289,30 @@ Register map
      - 3:0
      - read
      - the build's ``FILTERS``
+   * - 0x24
+     - ``INFO``
+     - ``REVISION`` (new in 1.1): 1 in release 1.1, 0 in release 1.0
+     - 15:8
+     - read
+     - 1
+   * - 0x34
+     - ``PHASE_LEVELS0`` (new in 1.1)
+     - ``BLACK_P0``, ``BLACK_P1``: black level of phase 0 (even row, even column) and phase 1 (even row, odd column)
+     - 11:0, 27:16
+     - read, write
+     - 64, 64
+   * - 0x34
+     - ``PHASE_LEVELS0`` (new in 1.1)
+     - ``PHASE_EN``: use the four phase levels in place of ``BLACK``
+     - 31
+     - read, write
+     - 0
+   * - 0x38
+     - ``PHASE_LEVELS1`` (new in 1.1)
+     - ``BLACK_P2``, ``BLACK_P3``: black level of phase 2 (odd row, even column) and phase 3 (odd row, odd column)
+     - 11:0, 27:16
+     - read, write
+     - 64, 64
    * - 0x40 + 16k + 4m
      - ``COEFF[k]``
      - coefficient ``4m + b`` of filter ``k`` in byte ``b`` (signed, 7 fractional bits); word ``m = 2`` holds only coefficient 8
@@ -299,6 +323,11 @@ Register map
 Bits not listed read as 0 and ignore writes. ``COEFF[k]`` exists for
 ``k < FILTERS``. Reads of any other address return 0 with ``SLVERR``, and
 writes to them, or to ``INFO``, change nothing and answer ``SLVERR``.
+
+Release 1.0 has neither ``PHASE_LEVELS`` register, so it answers ``SLVERR``
+at 0x34 and 0x38, and its ``INFO.REVISION`` reads 0. Like the other
+configuration registers, both ``PHASE_LEVELS`` words are cleared to their
+reset values by ``cfg_rst_n``, and their shadows by ``pix_rst_n``.
 
 Coefficient ``j = 3i + jj`` of filter ``k`` is ``c_k[i][jj]``, the weight of
 the window samples at ``|dy| = i`` and ``|dx| = jj``. Reset values:
@@ -320,8 +349,9 @@ the window samples at ``|dy| = i`` and ``|dx| = jj``. Reset values:
 Writes that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* While ``UPDATE`` is set, a write to any register from 0x08 to 0x20 or to a
-  ``COEFF`` word is refused with ``SLVERR`` and changes nothing. Writes to
+* While ``UPDATE`` is set, a write to any register from 0x08 to 0x20, to
+  ``PHASE_LEVELS0`` or ``PHASE_LEVELS1`` (1.1), or to a ``COEFF`` word is
+  refused with ``SLVERR`` and changes nothing. Writes to
   ``CONTROL`` and ``STATUS`` are always taken.
 * A write to ``FRAME_SIZE`` whose result, after byte strobes, has ``WIDTH4``
   outside 2 to 320 or ``HEIGHT`` outside 4 to 2047 is refused with

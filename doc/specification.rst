@@ -117,6 +117,32 @@ does not tint highlights. Since ``s - BLACK`` can only reach 4095 when ``s``
 is 4095, which is never below ``CLIP``, ``v = 4095`` marks exactly the clipped
 samples.
 
+Black level per Bayer phase (new in 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sensors of this class have a different black level on each colour channel.
+Release 1.1 gives each of the four Bayer phases its own level. The phase of a
+sample is ``p = 2 * (y mod 2) + (c mod 2)``, where ``y`` is the sensor row
+counted from 0 at the start of frame and ``c`` is the column counted from 0 at
+the first beat of the row. Both exposures of a row have the same ``y``, so
+phase 0 is red, phases 1 and 2 are green and phase 3 is blue. While
+``PHASE_EN`` is set, the black level of a sample is ``BLACK_P[p]`` in place of
+``BLACK``::
+
+    v = 4095                      if s >= CLIP
+    v = max(s - BLACK_P[p], 0)    otherwise
+
+While ``PHASE_EN`` is clear every phase uses ``BLACK``, and the block computes
+exactly what release 1.0 computes. The comparison with ``CLIP`` is on the raw
+sample in every phase. A level above the sample gives 0, and padded samples
+stay 0. The four levels and ``PHASE_EN`` are configuration values like the
+others: they take effect at the start of frame that loads the shadows, so a
+frame never mixes old and new levels. It is the shadow of ``PHASE_EN`` that
+decides. After ``cfg_rst_n`` the registers read their reset values, while
+frames keep running on the shadows until software writes the set again and
+sets ``UPDATE``. ``INFO.REVISION`` reads 1 in release 1.1
+and 0 in release 1.0.
+
 Row buffers
 ~~~~~~~~~~~
 

@@ -29,5 +29,11 @@ step fourstate make fourstate
 step place make place
 step early signoff run signoff/pennon_hdr.toml --early build/flow/results/ihp-sg13g2/pennon_hdr/base/3_place.odb --out build/signoff-early
 
+# release 1.1, the ECO's patched copy of the sources
+step eco1-source make eco1-source
+step eco1-model python3 -m pytest -q -p no:cacheprovider build/eco1/src/model
+step eco1-function signoff run signoff/pennon_hdr_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-ci
+step eco1-fourstate env FOURSTATE_OUT=build/verif/fourstate-eco1 bash scripts/fourstate.sh build/eco1/src/rtl
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
