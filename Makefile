@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pennon_hdr.toml
 
-.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views integration-tables clean
+.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views integration-tables timing-excerpts clean
 
 all: place
 
@@ -66,6 +66,25 @@ integration-tables: $(VIEWS_DIR)/manifest.toml
 	done; for job in 1 2 3; do wait -n || status=1; done; \
 	tail -q -n 1 $(INTEGRATION_DIR)/report_*.log; [ $$status -eq 0 ]
 	python3 scripts/integration_tables.py --views $(VIEWS_DIR) --report $(INTEGRATION_DIR) --signoff $(SIGNOFF_REPORT)
+
+# Worst setup and hold paths for the run records: func setup at slow, func hold at fast, the
+# alias_recursion group at slow and shift hold at fast, on a final database and sign-off's SPEF.
+EXCERPT_STEM ?= base
+EXCERPT_SPEF ?= build/signoff/parasitics
+EXCERPT_OUT ?= build/excerpts/$(EXCERPT_STEM)
+EXCERPT_DB = build/flow/results/ihp-sg13g2/pennon_hdr/$(EXCERPT_STEM)/6_final.odb
+EXCERPT_LIB = build/flow/objects/ihp-sg13g2/pennon_hdr/$(EXCERPT_STEM)/lib
+
+timing-excerpts:
+	mkdir -p $(EXCERPT_OUT)
+	status=0; for case in func:slow:max: func:fast:min: func:slow:max:alias_recursion shift:fast:min:; do \
+	    IFS=: read mode corner check group <<< "$$case"; \
+	    name=$${mode}_$${corner}_$${check}$${group:+_$$group}; \
+	    MODE=$$mode CORNER=$$corner CHECK=$$check $${group:+GROUP=$$group} ODB=$(EXCERPT_DB) LIB_DIR=$(EXCERPT_LIB) \
+	        SPEF_DIR=$(EXCERPT_SPEF) openroad -exit -no_init -threads 1 scripts/path_excerpts.tcl \
+	        > $(EXCERPT_OUT)/$$name.log 2>&1 & \
+	done; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]
+	ls $(EXCERPT_OUT)
 
 clean:
 	rm -rf build/flow build/signoff-*

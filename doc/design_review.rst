@@ -162,3 +162,69 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
        eight cycles after each row end, which is the minimum horizontal
        blanking.
      - bench ``blanking`` (exact minimum gaps)
+
+Release 1.1 change
+------------------
+
+The per-phase black level of release 1.1 had the same kind of review, with
+only the hand-off sheet, the specification, the interface and the change to
+work from. The cases worked were a frame that starts while a new level is
+written, a reset of either domain in mid-frame, rows that run short or long
+and a frame of odd height, and levels at and above the sample. The black
+level arithmetic, the phase count across rows, exposures, replay rows and
+frames, and the register and shadow timing held in every case. Test names
+are the runs of the 1.1 bench (``eco/pennon_hdr_1_1.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - At ``FILTERS = 2`` a read of ``INFO`` returns 0x00000002 in 1.0 and
+       0x00000102 in 1.1, so a 1.0 vector or driver that compares the whole
+       word fails, although the change promises that 1.0 software and
+       vectors pass unchanged.
+     - The specification names ``INFO.REVISION`` as the one read that 1.1
+       changes for 1.0 software. The 1.0 ``regmap`` vector holds that read,
+       so in 1.1 its sequence opens the ``black_phase`` run with the new
+       value, and the bench checks ``FILTERS`` and ``REVISION`` apart.
+     - ``black_phase``; ``make eco1-source`` checks that the other eleven
+       1.0 runs' vectors come out of the 1.1 model byte for byte, and they
+       pass on the 1.1 RTL
+   * - T2
+     - medium
+     - A 1.0 vector that reads a new register's address expects 0 with
+       ``SLVERR``. If it wrote 0xFFFFFFFF there, 1.1 would take the write
+       and set ``PHASE_EN`` with levels of 4095, blacking out two phases
+       after the next ``UPDATE``.
+     - The two words sit at 0x34 and 0x38, which no 1.0 vector touches.
+       The 1.0 ``regmap`` sequence probes 0x28, 0x2C, 0x30, 0x3C, 0x80 and
+       0xFC as unmapped, and these stay unmapped in 1.1. The interface
+       states what 1.0 answers at 0x34 and 0x38.
+     - ``black_phase`` (reads and writes around 0x34 and 0x38)
+   * - T3
+     - low
+     - After ``PHASE_EN`` was loaded and ``cfg_rst_n`` pulsed with
+       ``UPDATE`` clear, 0x34 reads ``PHASE_EN`` as 0 while frames still run
+       on the loaded shadows. Reading "while the enable is clear" as the
+       register gives 236 for a red sample of 300, and as the shadow 100.
+     - The specification states that the shadow of ``PHASE_EN`` decides,
+       and that frames run on the shadows until software writes the set
+       again and sets ``UPDATE``.
+     - ``black_phase`` (``cfg_rst_n`` between frames, ``PHASE_EN`` cleared
+       without ``UPDATE``)
+   * - T4
+     - low
+     - No run wrote a new register on the edge where a shadow load clears
+       ``UPDATE``, so a design that left 0x34 out of the refusal, or out of
+       the ``cfg_rst_n`` reset, passed every run.
+     - The ``black_phase`` run writes each word on the edge that clears
+       ``UPDATE`` (refused) and on the next ``cfg_clk`` edge (taken), and
+       places a ``cfg_rst_n`` with its ``a2`` edge on a shadow load.
+     - ``black_phase``

@@ -9,7 +9,7 @@ the test controls and power on TopMetal1. Ports and registers are in
 :doc:`interface`, and what the block computes is in :doc:`specification`.
 
 The figures on this page come from run I, the signed-off ``make signoff``
-of the release commit 329dce0, tagged ``v1.0`` (see ``runs/10_release.rst``).
+of release 1.0, commit 329dce0 (see ``runs/10_release.rst``).
 Its figures equal those of run H, the closing run of d41610b, whose
 database it rebuilt bit for bit. The tables marked as
 generated are rewritten by a script from the views of a run, and the last

@@ -454,6 +454,11 @@ resource, with the bench run (``+test=NAME``) that checks it. Edges are
 ``pix_clk`` rising edges, and ``cfg_clk`` rises on the odd ones. Edges ``a1``,
 ``a2`` and ``e3`` of a reset are those of the table above.
 
+The run names are those of release 1.0. In release 1.1 the ``regmap`` sequence
+opens the ``black_phase`` run, which also writes ``PHASE_LEVELS0`` and
+``PHASE_LEVELS1`` on the edge that clears ``UPDATE`` and on the next
+``cfg_clk`` edge, and loads them on the ``a2`` edge of a ``cfg_rst_n``.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 52 22

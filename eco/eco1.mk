@@ -12,7 +12,7 @@ ECO1_REPORTS = $(FLOW_WORK)/reports/$(ECO1_STEM)
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/pennon_hdr_1_1.json"))["files"]))')
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: eco1-source eco1-synth eco1 eco1-finish eco1-signoff
+.PHONY: eco1-source eco1-synth eco1 eco1-finish signoff-1.1
 
 # The 1.1 sources: a copy of 1.0's with the patches applied, and the test cases generated again
 # by the patched model. Every case but the two that 1.1 changes must come out as 1.0's.
@@ -106,3 +106,32 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_OBJECTS)/eco1.done
 
 # 1.0's final database, built by the flow when it is missing
 $(FLOW_RESULTS)/6_final.odb: | finish
+
+# The whole sign-off of release 1.1 and the project's own checks on the ECO's final layout.
+# SIGNOFF_ECO1_ARGS=--record renews the 1.1 rows of runs/signoff.csv.
+ECO1_SIGNOFF_LOGS = $(ECO1_REPORTS)/signoff
+ECO1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_STEM=$(ECO1_STEM)
+
+signoff-1.1: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(ECO1_SIGNOFF_LOGS)
+	status=0; \
+	signoff run signoff/pennon_hdr_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ECO1_ARGS) --out build/signoff-eco1 \
+	    > $(ECO1_SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
+	tail -n 30 $(ECO1_SIGNOFF_LOGS)/signoff.log; \
+	$(ECO1_FLOW) clock-tree-report CLOCK_TREE_STAGE=6_final SPEF_DIR=build/signoff-eco1/parasitics || status=1; \
+	$(ECO1_FLOW) routed-timing-report SPEF_DIR=build/signoff-eco1/parasitics || status=1; \
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(ECO1_RESULTS)/6_final.odb \
+	    --config $(FLOW_CONFIG) > $(ECO1_SIGNOFF_LOGS)/floorplan.log 2>&1 || status=1; \
+	grep -h "^FAIL\|^ok\|check_" $(ECO1_SIGNOFF_LOGS)/floorplan.log; \
+	FOURSTATE_OUT=build/verif/fourstate-eco1 bash scripts/fourstate.sh $(ECO1_SRC)/rtl \
+	    > $(ECO1_SIGNOFF_LOGS)/fourstate.log 2>&1 || status=1; \
+	tail -n 3 $(ECO1_SIGNOFF_LOGS)/fourstate.log; \
+	SCAN_OUT=build/scan-eco1 bash scripts/scan_shift_sim.sh $(ECO1_RESULTS)/6_final.v \
+	    > $(ECO1_SIGNOFF_LOGS)/scan_shift.log 2>&1 || status=1; \
+	tail -n 3 $(ECO1_SIGNOFF_LOGS)/scan_shift.log; \
+	echo "signoff-1.1 target: status $$status"; exit $$status
+
+# Both releases from one checkout: 1.0's flow, then 1.0's sign-off beside the ECO and its own.
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1

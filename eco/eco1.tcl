@@ -163,7 +163,10 @@ proc leaf_net {key iterm} {
                 lappend deferred [list $iterm scan_enable ""]
                 return ""
             }
-            set bterm [$block findBTerm [db_name $port]]
+            set bterm [$block findBTerm $port]
+            if {$bterm eq "NULL"} {
+                set bterm [$block findBTerm [db_name $port]]
+            }
             if {$bterm eq "NULL"} {
                 utl::error FLW 1104 "Port $port of the patch is not in the 1.0 design."
             }
@@ -214,7 +217,7 @@ set idle {}
 foreach entry [dict get $patch redrive] {
     set name [db_name [dict get $entry instance]]
     set iterm [[dict get $registers $name] findITerm [dict get $entry pin]]
-    lappend idle [$iterm getNet]
+    lappend idle [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [new_net [dict get $entry net]]
 }
@@ -223,8 +226,11 @@ utl::info FLW 1105 "[llength $new_cells] patch cells, [llength [dict get $patch 
 # 1.0 logic left without loads is removed, cone by cone
 set removed {}
 while {[llength $idle]} {
-    set net [lindex $idle 0]
+    set net [$block findNet [lindex $idle 0]]
     set idle [lrange $idle 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
     if {[llength [loads $net]] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
         continue
     }
@@ -245,7 +251,7 @@ while {[llength $idle]} {
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                lappend idle [$iterm getNet]
+                lappend idle [[$iterm getNet] getName]
             }
         }
         lappend removed [$inst getName]
@@ -403,7 +409,7 @@ proc fan_out {items master prefix sources {clock 0}} {
         if {[llength $open] == 0} {
             utl::error FLW 1107 "No room on the source nets of $prefix."
         }
-        [nearest $open $x $y] connect $iterm
+        $iterm connect [nearest $open $x $y]
     }
 }
 
@@ -552,6 +558,7 @@ utl::info FLW 1108 "$added_buffers clock and scan enable buffers added for the p
 
 # Scan: the new registers join the chains next to a register of their own clock, so that the
 # chains stay within one flop of each other and every domain change keeps its lockup latch.
+# The next element of a chain may sit behind repair buffers and hold delay cells.
 proc chain_next {net} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -559,6 +566,15 @@ proc chain_next {net} {
         if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")
             || ([string match scan_out_buf_* [$inst getName]] && $pin eq "A")} {
             return $iterm
+        }
+    }
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && ![string match scan_out_buf_* [$inst getName]]} {
+            set next [chain_next [output_net $inst X]]
+            if {$next ne "NULL"} {
+                return $next
+            }
         }
     }
     return NULL

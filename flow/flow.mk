@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place cts route eco finish flow-checks timing-report placement-figure clock-tree-report \
-        routed-timing-report layout-figure signoff
+        routed-timing-report layout-figure signoff-1.0
 
 synth:
 	$(ORFS) synth
@@ -145,10 +145,11 @@ doc/figures/layout.png: $(FLOW_RESULTS)/6_final.odb flow/layout_figure.tcl
 	    openroad -no_init -no_splash -gui flow/layout_figure.tcl
 	convert $(FLOW_OBJECTS)/layout_full.png -resize 1400x -colors 64 -strip $@
 
-# The whole sign-off and the project's own checks on the final layout. Every step runs,
-# and the target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of release 1.0 and the project's own checks on its final layout. Every
+# step runs, and the target fails if any of them does. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_LOGS = $(FLOW_REPORTS)/signoff
-signoff: finish
+signoff-1.0: finish
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \

@@ -2,8 +2,9 @@ Release run I
 =============
 
 Run I is the release 1.0 run. It was made from a clean clone of commit
-329dce0, which carries the tag ``v1.0``, with its build folder linked to an
-empty folder. That commit differs from d41610b, the commit of run H, only in
+329dce0 with its build folder linked to an empty folder. The record first
+said that the commit carries the tag ``v1.0``. The repository as kept holds
+no tag, so release 1.0 is named by its commit. That commit differs from d41610b, the commit of run H, only in
 ``README.md``, ``runs/``, ``doc/integration.rst`` and ``runs/signoff.csv``.
 
 Step 1: ``make signoff NUM_CORES=8``

@@ -162,7 +162,7 @@ is standard-cell area without the six macros (900,614 um2).
      - 610,366
      - :doc:`09_closing_run`
    * - run I, release 1.0: clean ``make signoff``, then ``signoff run --release``
-     - 329dce0 (``v1.0``)
+     - 329dce0 (release 1.0)
      - GDS, whole sign-off and release run, SIGNOFF PASS in both
      - +0.363 (sign-off)
      - 0

@@ -71,7 +71,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      c.settle()
      small_frame(c, cfg, start=c.now + 20)
      c.settle()
-@@ -650,9 +665,109 @@
+@@ -650,9 +665,149 @@
      c.read(CONTROL)
      c.write(LEVELS, 0x01230045, strobe=0x3)
      c.read(LEVELS)
@@ -155,6 +155,46 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    c.frame(*phase_images(c.rng, base))
 +    c.settle()
 +    c.check_status()
++
++    # A shadow load on edge n clears UPDATE on n + 1 for an even n and on n + 2 for an odd one.
++    # A phase word written on that edge is refused, and the same write on the next cfg_clk edge
++    # is taken, which the loads on odd edges then pick up.
++    upper = dict(base, phase_en=1, black_phase=[450, 90, 1000, 3000])
++    lower = dict(upper, black_phase=[450, 90, 2200, 700])
++    for parity, (addr, word), loaded in ((0, phase_words(upper)[0], base),
++                                         (1, phase_words(lower)[1], upper)):
++        for offset in (0, 2):
++            c.write(CONTROL, 1)
++            start = c.next_start(20)
++            start += (start + parity) % 2
++            c.op("write", at=update_clear_edge(start) + offset, run=False, addr=addr, data=word)
++            first = len(c.m.beats)
++            c.frame(*phase_images(c.rng, loaded), start=start)
++            assert c.m.beats[first].accepted == start
++            c.settle()
++            c.read(CONTROL)
++            c.read(PHASE_LEVELS0)
++            c.read(PHASE_LEVELS1)
++
++    # cfg_rst_n with a2 on the edge of a shadow load: the frame loads the whole set written
++    # before the reset, and both words read their reset values afterwards
++    final = dict(base, phase_en=1, black_phase=[150, 2600, 20, 800])
++    for addr, word in phase_words(final):
++        c.write(addr, word)
++    c.write(CONTROL, 1)
++    start = c.next_start(20)
++    start += (start + 1) % 2
++    c.op("cfg_reset", at=start - 4, run=False, length=4)
++    first = len(c.m.beats)
++    c.frame(*phase_images(c.rng, final), start=start)
++    assert c.m.beats[first].accepted == start == c.m.cfg_reset_a2
++    assert c.m.frame.cfg == decode({**reset_registers(c.filters), **dict(register_words(final)),
++                                    **dict(phase_words(final))}, c.filters)
++    c.settle()
++    c.read(CONTROL)
++    c.read(PHASE_LEVELS0)
++    c.read(PHASE_LEVELS1)
++    c.check_status()
      c.finish()
  
  
@@ -181,7 +221,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def run_refused(c):
      c.ready_random = False
      cfg = fields(width=64, height=6, alias_threshold=50)
-@@ -1073,7 +1188,7 @@
+@@ -1073,7 +1228,7 @@
      "random_b": (run_random, 22, PIX_RESET_EDGES),
      "errors": (run_errors, 31, PIX_RESET_EDGES),
      "update": (run_update, 41, PIX_RESET_EDGES),
