@@ -50,6 +50,7 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR)
 	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
+	$(MAKE) --no-print-directory views-1.1
 
 # Generated tables of doc/integration.rst, from the views, a timing session on the block at
 # each corner and a sign-off report that holds the ir check.
@@ -80,7 +81,7 @@ timing-excerpts:
 	status=0; for case in func:slow:max: func:fast:min: func:slow:max:alias_recursion shift:fast:min:; do \
 	    IFS=: read mode corner check group <<< "$$case"; \
 	    name=$${mode}_$${corner}_$${check}$${group:+_$$group}; \
-	    MODE=$$mode CORNER=$$corner CHECK=$$check $${group:+GROUP=$$group} ODB=$(EXCERPT_DB) LIB_DIR=$(EXCERPT_LIB) \
+	    env MODE=$$mode CORNER=$$corner CHECK=$$check GROUP=$$group ODB=$(EXCERPT_DB) LIB_DIR=$(EXCERPT_LIB) \
 	        SPEF_DIR=$(EXCERPT_SPEF) openroad -exit -no_init -threads 1 scripts/path_excerpts.tcl \
 	        > $(EXCERPT_OUT)/$$name.log 2>&1 & \
 	done; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]

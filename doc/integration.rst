@@ -872,6 +872,27 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. end of generated table
 
+Release 1.1
+-----------
+
+Release 1.1 adds a black level for each Bayer phase (see
+:doc:`specification`). It was made as an ECO on release 1.0's final
+database, so that the chip can take the new views in place of the old ones
+without moving anything around the block. The die, the core, the pins and
+their order, the six SRAMs, the power grid and the clock trunks are 1.0's,
+and the abstract LEF does not change. The new registers hang off the
+existing clock trees one level above the leaves, and join the scan chains
+next to registers of their own clock, so the chains keep their ports and
+lengths within one flop.
+
+The table below compares the views of the two releases. The timing model of
+each corner changes only by what the ECO's rerouting and repair moved, and
+the chip must take the 1.1 Liberty and SDC with the 1.1 GDS.
+
+.. generated table: release_changes
+
+.. end of generated table
+
 Refreshing the figures
 ----------------------
 
@@ -892,3 +913,8 @@ or from another sign-off report given as ``SIGNOFF_REPORT``. Run E's IR
 figures come from ``signoff run signoff/pennon_hdr.toml --only power,ir`` on
 the renamed database. The prose figures (the crossing limits, the skew and
 the output latency) are then checked against the new tables by hand.
+
+The table of release 1.1's changes comes from ``make views`` (which also
+writes the 1.1 views into ``build/views-1.1``) and ``make release-changes``,
+which runs ``scripts/release_changes.py`` on both views folders and both
+sign-off reports. The other tables on this page describe release 1.0.

@@ -12,7 +12,7 @@ ECO1_REPORTS = $(FLOW_WORK)/reports/$(ECO1_STEM)
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/pennon_hdr_1_1.json"))["files"]))')
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: eco1-source eco1-synth eco1 eco1-finish signoff-1.1
+.PHONY: eco1-source eco1-synth eco1 eco1-finish signoff-1.1 views-1.1 release-changes
 
 # The 1.1 sources: a copy of 1.0's with the patches applied, and the test cases generated again
 # by the patched model. Every case but the two that 1.1 changes must come out as 1.0's.
@@ -135,3 +135,16 @@ signoff-1.1: $(ECO1_RESULTS)/6_final.gds
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
+
+# Hand-off views of release 1.1, written and checked as 1.0's are, and the table of what changed
+VIEWS_1_1_DIR := build/views-1.1
+
+views-1.1: $(ECO1_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_1_1_DIR)
+	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_1_1_DIR) VIEWS_ODB=$(ECO1_RESULTS)/6_final.odb \
+	    VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds SRAM_LIB_DIR=$(ECO1_OBJECTS)/lib
+	ls -l $(VIEWS_1_1_DIR)
+
+release-changes: $(VIEWS_DIR)/manifest.toml $(VIEWS_1_1_DIR)/manifest.toml
+	python3 scripts/release_changes.py --old $(VIEWS_DIR) --new $(VIEWS_1_1_DIR) \
+	    --old-signoff build/signoff/report.json --new-signoff build/signoff-eco1/report.json

@@ -19,7 +19,7 @@ if {![file readable $spef]} {
 read_spef $spef
 
 set group {}
-if {[info exists ::env(GROUP)]} {
+if {[info exists ::env(GROUP)] && $::env(GROUP) ne ""} {
     set group [list -path_group $::env(GROUP)]
 }
 set paths [find_timing_paths -path_delay $::env(CHECK) -group_path_count 1 {*}$group]
@@ -27,5 +27,16 @@ if {[llength $paths] == 0} {
     puts "FAIL  no path found"
     exit 1
 }
-puts "$::env(MODE) mode, $corner_name, [expr {$::env(CHECK) eq "max" ? "setup" : "hold"}], parasitics from sign-off's extraction"
-report_checks -path_delay $::env(CHECK) {*}$group -fields {slew cap fanout} -digits 3
+puts "Written by scripts/path_excerpts.tcl (make timing-excerpts): $::env(MODE) mode, $corner_name, [expr {$::env(CHECK) eq "max" ? "setup" : "hold"}], SPEF of sign-off's extraction"
+
+# report_checks gives the worst path of each group, sorted, and the first is kept
+sta::redirect_string_begin
+report_checks -path_delay $::env(CHECK) {*}$group -sort_by_slack -fields {slew cap fanout} -digits 3
+set report [sta::redirect_string_end]
+set first [string first "Startpoint:" $report]
+set second [string first "Startpoint:" $report [expr {$first + 1}]]
+if {$first < 0} {
+    puts "FAIL  no path in the report"
+    exit 1
+}
+puts [string trimright [string range $report $first [expr {$second < 0 ? "end" : $second - 1}]]]
