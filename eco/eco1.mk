@@ -43,13 +43,16 @@ $(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_SRC)/done
 	    rm -f $(ECO1_RESULTS)/1_* && $(ECO1_ORFS) RTL_FILES="$(ECO1_RTL)" synth && cp $(ECO1_DIR)/rtl.sha $(ECO1_DIR)/synth.sha; \
 	fi
 
-# The patch: fan-in cones of the new and changed registers, from the 1.1 netlist
-ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-$(ECO1_OBJECTS)/patch.json: $(ECO1_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v eco/eco1_patch.py eco/eco1_changed.txt
+# The patch, mapped to the kit's cells, and the list of its cells and attachments
+$(ECO1_DIR)/eco1_patch.v: eco/eco1_patch.sv eco/eco1_patch.ys
 	mkdir -p $(@D)
-	python3 eco/eco1_patch.py --netlist $(ECO1_RESULTS)/1_2_yosys.v --start $(FLOW_RESULTS)/1_2_yosys.v \
-	    --liberty $(ECO1_LIBERTY) --changed eco/eco1_changed.txt --out $@
+	cp $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO1_DIR)/liberty.lib
+	yosys -q -l $(ECO1_DIR)/eco1_patch.log eco/eco1_patch.ys
+	grep -A30 "Number of cells" $(ECO1_DIR)/eco1_patch.log | grep "cells$$"
+
+$(ECO1_OBJECTS)/patch.json: $(ECO1_DIR)/eco1_patch.v $(FLOW_RESULTS)/1_2_yosys.v eco/eco1_patch.py
+	mkdir -p $(@D)
+	python3 eco/eco1_patch.py --patch $(ECO1_DIR)/eco1_patch.v --start $(FLOW_RESULTS)/1_2_yosys.v --out $@
 
 # Each database of the ECO is extracted, as in 1.0's repair rounds, which also finds any loaded
 # net left open; such nets are routed again from scratch, and make stops if one stays open.
@@ -112,7 +115,7 @@ $(FLOW_RESULTS)/6_final.odb: | finish
 ECO1_SIGNOFF_LOGS = $(ECO1_REPORTS)/signoff
 ECO1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_STEM=$(ECO1_STEM)
 
-signoff-1.1: $(ECO1_RESULTS)/6_final.gds
+signoff-1.1: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v
 	mkdir -p $(ECO1_SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/pennon_hdr_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ECO1_ARGS) --out build/signoff-eco1 \

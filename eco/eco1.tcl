@@ -1,6 +1,7 @@
-# ECO 1 on 1.0's final database: the gate-level patch of release 1.1, placed next to what it
-# connects to, with only the nets that it touches routed again. The patch comes from
-# eco/eco1_patch.py; repair and extraction follow as in 1.0's repair rounds.
+# ECO 1 on 1.0's final database: the gate-level patch of release 1.1 (eco/eco1_patch.sv, mapped
+# by eco/eco1_patch.ys and listed by eco/eco1_patch.py), placed next to what it connects to, with
+# only the nets that it touches routed again. Repair and extraction follow as in 1.0's repair
+# rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO1_INPUT).odb 5_1_grt.sdc
@@ -179,7 +180,7 @@ proc leaf_net {key iterm} {
     }
 }
 
-# patch cells: registers and gates keep their synthesis names, logic cells get a prefix
+# patch cells, with the names that eco/eco1_patch.py gives them
 set core [$block getCoreArea]
 set new_cells {}
 set patch_nets [dict create]
@@ -188,19 +189,14 @@ foreach cell [dict get $patch cells] {
     if {[string match sg13g2_dfrbp* $master]} {
         set master [string map {sg13g2_ sg13g2_s} $master]
     }
-    if {[string match sg13g2_s* $master] || $master eq "sg13g2_slgcp_1"} {
-        set name [db_name [dict get $cell name]]
-    } else {
-        set name eco1_[dict get $cell name]
-    }
-    set inst [new_cell $master $name [$core xCenter] [$core yCenter]]
+    set inst [new_cell $master [db_name [dict get $cell name]] [$core xCenter] [$core yCenter]]
     lappend new_cells $inst
     dict for {pin value} [dict get $cell pins] {
         if {$value eq "null"} {
             continue
         }
         set iterm [$inst findITerm $pin]
-        if {[string match eco1_n* $value]} {
+        if {![dict exists $patch leaves $value]} {
             $iterm connect [new_net $value]
             dict set patch_nets $value 1
         } else {
@@ -208,6 +204,41 @@ foreach cell [dict get $patch cells] {
             if {$net ne ""} {
                 $iterm connect $net
             }
+        }
+    }
+}
+
+# Loads of a 1.0 register output that the patch takes over move to the patch's net, all but
+# the scan chain's, which stays on the register.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || [string match scan_lockup_* [$inst getName]] || [string match scan_out_buf_* [$inst getName]]} {
+        return 1
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set loads [loads [output_net $inst X]]
+        if {[llength $loads] == 0} {
+            return 0
+        }
+        foreach load $loads {
+            if {![scan_only $load]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
+foreach entry [dict get $patch takeover] {
+    set name [db_name [dict get $entry instance]]
+    set net [[[dict get $registers $name] findITerm Q] getNet]
+    set target [new_net [dict get $entry net]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $created [$iterm getInst]] && ![scan_only $iterm]} {
+            $iterm disconnect
+            $iterm connect $target
         }
     }
 }
@@ -221,7 +252,8 @@ foreach entry [dict get $patch redrive] {
     $iterm disconnect
     $iterm connect [new_net [dict get $entry net]]
 }
-utl::info FLW 1105 "[llength $new_cells] patch cells, [llength [dict get $patch redrive]] register inputs rewired."
+utl::info FLW 1105 "[llength $new_cells] patch cells, [llength [dict get $patch redrive]] register inputs and\
+    [llength [dict get $patch takeover]] register outputs rewired."
 
 # 1.0 logic left without loads is removed, cone by cone
 set removed {}

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Gate-level patch of ECO 1: the fan-in cones of the changed and new registers, taken from the
-resynthesized 1.1 netlist, with every cone input named as it is found in the 1.0 design."""
+"""Reads the mapped patch of ECO 1 (eco/eco1_patch.sv through eco/eco1_patch.ys) and writes what
+eco/eco1.tcl places: every cell with its connections, and for each patch port the 1.0 object
+that it attaches to."""
 
 import argparse
 import json
@@ -8,6 +9,7 @@ import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$.]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[^\s]")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
 def fail(message):
@@ -15,294 +17,215 @@ def fail(message):
     sys.exit(1)
 
 
-def base_name(instance):
-    return instance.split("$")[0]
-
-
-def read_liberty(path):
-    """Output pins and kind (comb, flop, latch, gate) of every cell."""
-    cells = {}
-    cell = None
-    pin = None
-    with open(path) as source:
-        for line in source:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                cell = match.group(1)
-                cells[cell] = {"outputs": set(), "kind": "comb"}
-                continue
-            if cell is None:
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            if re.match(r"\s*direction\s*:\s*\"?output", line) and pin:
-                cells[cell]["outputs"].add(pin)
-            if re.match(r"\s*ff\s*\(", line):
-                cells[cell]["kind"] = "flop"
-            elif re.match(r"\s*latch\s*\(", line):
-                cells[cell]["kind"] = "latch"
-            elif re.search(r"clock_gating_integrated_cell", line):
-                cells[cell]["kind"] = "gate"
-    return cells
-
-
 class Netlist:
+    """One flat module: declarations, cells and assigns, all down to single bits."""
+
     def __init__(self, path):
         with open(path) as source:
             text = source.read()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        self.inputs = set()
-        self.outputs = set()
-        self.instances = {}
-        self.assigns = {}
-        self.parse(TOKEN.findall(text))
+        words = TOKEN.findall(re.sub(r"//[^\n]*", " ", text))
+        self.widths = {}
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.parent = {}
+        self.parse(words)
+
+    def find(self, bit):
+        while self.parent.get(bit, bit) != bit:
+            bit = self.parent[bit]
+        return bit
+
+    def bits(self, words):
+        """The single bits of a connection: a name, a bit, a range, a constant or a concatenation."""
+        if not words:
+            return []
+        if words[0] == "{":
+            result = []
+            depth = 0
+            part = []
+            for word in words[1:-1] + [","]:
+                if word == "," and depth == 0:
+                    result += self.bits(part)
+                    part = []
+                    continue
+                depth += word == "{"
+                depth -= word == "}"
+                part.append(word)
+            return result
+        match = re.match(r"(\d+)'[bB]([01]+)$", words[0])
+        if match:
+            return [f"1'b{digit}" for digit in match.group(2).zfill(int(match.group(1)))]
+        name = words[0].lstrip("\\")
+        if len(words) == 1:
+            low, high = self.widths.get(name, (None, None))
+            if low is None:
+                return [name]
+            return [f"{name}[{index}]" for index in range(high, low - 1, -1)]
+        if words[1] == "[" and len(words) == 4:
+            return [f"{name}[{words[2]}]"]
+        if words[1] == "[" and len(words) == 6 and words[3] == ":":
+            high, low = int(words[2]), int(words[4])
+            return [f"{name}[{index}]" for index in range(high, low - 1, -1)]
+        fail(f"cannot read connection {' '.join(words)}")
 
     def parse(self, words):
         index = 0
         while index < len(words):
             word = words[index]
-            if word in ("input", "output", "wire", "inout"):
+            if word in ("input", "output", "wire"):
                 end = words.index(";", index)
                 body = words[index + 1:end]
-                width = None
+                width = (None, None)
                 if body and body[0] == "[":
-                    width = (int(body[1]), int(body[3]))
+                    high, low = int(body[1]), int(body[3])
+                    width = (min(high, low), max(high, low))
                     body = body[5:]
                 for name in body:
                     if name == ",":
                         continue
                     name = name.lstrip("\\")
-                    names = [name] if width is None else [
-                        f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)]
+                    self.widths[name] = width
                     if word == "input":
-                        self.inputs.update(names)
+                        self.inputs.append(name)
                     elif word == "output":
-                        self.outputs.update(names)
+                        self.outputs.append(name)
                 index = end + 1
             elif word == "assign":
                 end = words.index(";", index)
-                left, right = self.signal(words[index + 1:words.index("=", index)]), \
-                    self.signal(words[words.index("=", index) + 1:end])
-                self.assigns[left] = right
+                equals = words.index("=", index)
+                left = self.bits(words[index + 1:equals])
+                right = self.bits(words[equals + 1:end])
+                if len(left) != len(right):
+                    fail(f"assign of {len(right)} bits to {len(left)}")
+                for target, source in zip(left, right):
+                    self.parent[self.find(target)] = self.find(source)
                 index = end + 1
-            elif word.startswith("sg13g2_") or word.startswith("RM_IHPSG13"):
-                master = word
+            elif word.startswith("sg13g2_"):
                 name = words[index + 1].lstrip("\\")
                 end = words.index(";", index)
                 pins = {}
                 cursor = index + 3
                 while cursor < end:
                     if words[cursor] == ".":
-                        pin = words[cursor + 1]
                         close = cursor + 3
                         depth = 1
                         while depth:
-                            if words[close] == "(":
-                                depth += 1
-                            elif words[close] == ")":
-                                depth -= 1
+                            depth += (words[close] == "(") - (words[close] == ")")
                             close += 1
-                        pins[pin] = self.signal(words[cursor + 3:close - 1])
+                        connection = self.bits(words[cursor + 3:close - 1])
+                        if len(connection) > 1:
+                            fail(f"pin {words[cursor + 1]} of {name} is wider than one bit")
+                        if connection:
+                            pins[words[cursor + 1]] = connection[0]
                         cursor = close
                     else:
                         cursor += 1
-                self.instances[name] = {"master": master, "pins": pins}
+                self.cells[name] = {"master": word, "pins": pins}
                 index = end + 1
+            elif word in ("module", "endmodule"):
+                index = words.index(";", index) + 1 if word == "module" else index + 1
             else:
                 index += 1
 
-    @staticmethod
-    def signal(words):
-        if not words:
-            return None
-        if len(words) == 1:
-            word = words[0]
-            if re.match(r"\d*'[bh]", word):
-                return "1'b" + ("1" if word.endswith("1") else "0")
-            return word.lstrip("\\")
-        if len(words) == 4 and words[1] == "[":
-            return f"{words[0].lstrip(chr(92))}[{words[2]}]"
-        if words[0] == "{" and words[-1] == "}":
-            parts = []
-            current = []
-            for word in words[1:-1] + [","]:
-                if word == ",":
-                    parts.append(Netlist.signal(current))
-                    current = []
-                else:
-                    current.append(word)
-            return parts
-        fail(f"cannot read connection {' '.join(words)}")
+    def port_bits(self, names):
+        return [bit for name in names for bit in self.bits([name])]
+
+
+def register_of(bit, prefix):
+    """1.0 register name of a port bit: prefix.NAME[i] names register NAME[i]."""
+    return bit[len(prefix):] if prefix else bit
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="resynthesized 1.1 netlist")
-    parser.add_argument("--start", required=True, help="synthesized 1.0 netlist, for the register names")
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--changed", required=True, help="patterns of 1.0 registers whose next state changes")
+    parser.add_argument("--patch", required=True, help="mapped patch netlist")
+    parser.add_argument("--start", required=True, help="synthesized 1.0 netlist, for its ports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    cells = read_liberty(args.liberty)
-    new = Netlist(args.netlist)
-    start = Netlist(args.start)
-    patterns = []
-    aliases = {}
-    with open(args.changed) as source:
-        for line in source:
-            line = line.split("#")[0].strip()
-            if "=" in line:
-                new_name, start_name = (part.strip() for part in line.split("="))
-                aliases[new_name] = start_name
-            elif line:
-                patterns.append(re.compile(re.escape(line).replace(r"\*", ".*") + "$"))
+    patch = Netlist(args.patch)
+    with open(args.start) as source:
+        top_ports = set()
+        for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;", source.read(), re.M):
+            high, low, name = match.groups()
+            if high is None:
+                top_ports.add(name)
+            else:
+                top_ports.update(f"{name}[{index}]" for index in range(int(low), int(high) + 1))
 
-    def start_name(name):
-        return aliases.get(base_name(name), base_name(name))
-
-    def kind(instance):
-        master = instance["master"]
-        if master.startswith("RM_IHPSG13"):
-            return "macro"
-        if master not in cells:
-            fail(f"{master} is not in the Liberty")
-        return cells[master]["kind"]
-
-    sequential = ("flop", "latch", "gate")
-    start_registers = {base_name(name) for name, inst in start.instances.items() if kind(inst) in sequential}
-    new_registers = {start_name(name): name for name, inst in new.instances.items() if kind(inst) in sequential}
-    added = sorted(name for base, name in new_registers.items() if base not in start_registers)
-    lost = sorted(start_registers - set(new_registers))
-    # Synthesis may merge equal registers differently. The patch leaves such registers alone,
-    # and the equivalence check judges them.
-    for name in lost:
-        print(f"eco1_patch: 1.0 register {name} is merged away in the 1.1 netlist")
-    changed = sorted(name for base, name in new_registers.items()
-                     if base in start_registers and any(p.match(base) for p in patterns))
-    for pattern in patterns:
-        if not any(pattern.match(base_name(name)) for name in changed):
-            fail(f"pattern {pattern.pattern} matches no register")
-
-    drivers = {}
-    for name, inst in new.instances.items():
-        if kind(inst) == "macro":
-            for pin, nets in inst["pins"].items():
-                if pin.endswith("DOUT") and isinstance(nets, list):
-                    for bit, net in enumerate(reversed(nets)):
-                        drivers[net] = (name, f"{pin}[{bit}]")
-            continue
-        outputs = cells[inst["master"]]["outputs"]
-        for pin, net in inst["pins"].items():
-            if pin in outputs and net:
-                drivers[net] = (name, pin)
-
-    def resolve(net):
-        """Follows assigns and buffers back to the net's real driver."""
-        seen = set()
-        while True:
-            if net in seen:
-                fail(f"loop of assigns at {net}")
-            seen.add(net)
-            if net in new.assigns:
-                net = new.assigns[net]
-                continue
-            if net in drivers:
-                name, pin = drivers[net]
-                inst = new.instances[name]
-                if inst["master"].startswith("sg13g2_buf_"):
-                    net = inst["pins"]["A"]
-                    continue
-            return net
-
+    # every patch input bit, by the 1.0 object that it attaches to
     leaves = {}
-    patch = {}
-    nets = {}
+    for bit in patch.port_bits(patch.inputs):
+        if bit in top_ports:
+            leaves[bit] = {"kind": "port", "port": bit}
+        elif bit.startswith("gclk."):
+            leaves[bit] = {"kind": "register", "instance": register_of(bit, "gclk."), "pin": "GCLK", "clock": True}
+        elif bit.startswith("d_in."):
+            leaves[bit] = {"kind": "register", "instance": register_of(bit, "d_in."), "pin": "D", "clock": False}
+        elif bit.startswith("u_"):
+            leaves[bit] = {"kind": "register", "instance": bit, "pin": "Q", "clock": False}
+        else:
+            fail(f"patch input {bit} names nothing in the 1.0 design")
 
-    def leaf_of(net):
-        if net in ("1'b0", "1'b1"):
-            return {"kind": "const", "value": int(net[-1])}
-        if net in new.inputs:
-            return {"kind": "port", "port": net}
-        if net not in drivers:
-            fail(f"net {net} has no driver")
-        name, pin = drivers[net]
-        inst = new.instances[name]
-        if inst["master"] in ("sg13g2_tiehi", "sg13g2_tielo"):
-            return {"kind": "const", "value": 1 if inst["master"] == "sg13g2_tiehi" else 0}
-        if kind(inst) in sequential and name not in added:
-            return {"kind": "register", "instance": start_name(name), "pin": pin,
-                    "clock": kind(inst) == "gate"}
-        if kind(inst) == "macro":
-            return {"kind": "register", "instance": name, "pin": pin, "clock": False}
-        return None
+    # nets inside the patch get names of their own, flops are named after their outputs
+    names = {}
 
-    def patch_net(net):
-        """Name of the patch's copy of a 1.1 net, copying its cone on the way."""
-        net = resolve(net)
-        if net in nets:
-            return nets[net]
-        leaf = leaf_of(net)
-        if leaf is not None:
-            key = f"leaf{len(leaves)}"
-            leaves[key] = leaf
-            nets[net] = key
-            return key
-        name, pin = drivers[net]
-        copy = f"eco1_n{len(nets)}"
-        nets[net] = copy
-        add_cell(name)
-        return copy
+    def net_name(bit):
+        root = patch.find(bit)
+        if root in leaves:
+            return root
+        if root in ("1'b0", "1'b1"):
+            fail(f"constant {root} on a cell pin; the mapping should have tied it")
+        return names.setdefault(root, f"eco1_n{len(names)}")
 
-    def add_cell(name):
-        if name in patch:
-            return
-        inst = new.instances[name]
-        entry = {"master": inst["master"], "pins": {}}
-        patch[name] = entry
-        outputs = cells[inst["master"]]["outputs"]
-        for pin, net in inst["pins"].items():
-            if pin in outputs:
-                if net:
-                    entry["pins"][pin] = nets.setdefault(net, f"eco1_n{len(nets)}")
-            elif net is not None:
-                entry["pins"][pin] = patch_net(net)
+    # Tie outputs become constant inputs, so that eco/eco1.tcl can share each tie among at most
+    # eight pins, as the flow does.
+    for name, cell in patch.cells.items():
+        if cell["master"] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            for pin in ("L_HI", "L_LO"):
+                if pin in cell["pins"]:
+                    root = patch.find(cell["pins"][pin])
+                    leaves[root] = {"kind": "const", "value": int(pin == "L_HI")}
 
-    # new registers and their cones
-    for name in added:
-        add_cell(name)
+    cells = []
+    for name, cell in sorted(patch.cells.items()):
+        if cell["master"] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            continue
+        pins = {pin: net_name(bit) for pin, bit in cell["pins"].items()}
+        if not any(pin in OUTPUT_PINS for pin in pins):
+            fail(f"cell {name} drives nothing")
+        if cell["master"].startswith("sg13g2_df"):
+            name = patch.find(cell["pins"]["Q"])
+        elif cell["master"] != "sg13g2_slgcp_1":
+            name = f"eco1_{name.strip('_')}"
+        cells.append({"name": name, "master": cell["master"], "pins": pins})
 
-    # changed registers keep their cells, and get new cones on their data inputs
+    # outputs: a register's new D input, or the new driver of a register output's loads
     redrive = []
-    for name in changed:
-        inst = new.instances[name]
-        data_pins = {"flop": ["D"], "gate": ["GATE"], "latch": ["D"]}[kind(inst)]
-        for pin in data_pins:
-            redrive.append({"instance": start_name(name), "pin": pin, "net": patch_net(inst["pins"][pin])})
+    takeover = []
+    for bit in patch.port_bits(patch.outputs):
+        root = patch.find(bit)
+        if bit.startswith("d_out."):
+            register = register_of(bit, "d_out.")
+            if root == f"d_in.{register}":
+                continue
+            redrive.append({"instance": register, "pin": "D", "net": net_name(root)})
+        elif bit.startswith("loads."):
+            takeover.append({"instance": register_of(bit, "loads."), "net": net_name(root)})
+        else:
+            fail(f"patch output {bit} names nothing in the 1.0 design")
 
-    # every output of a patch cell gets a net, used or not
-    for name, entry in patch.items():
-        for pin in cells[entry["master"]]["outputs"]:
-            entry["pins"].setdefault(pin, None)
-
-    # loads of the patch's nets that lie outside it: the new registers' outputs feed the 1.0 logic
-    # through the changed cones only, so nothing outside reads a patch net
-    result = {
-        "added_registers": [base_name(name) for name in added],
-        "changed_registers": [start_name(name) for name in changed],
-        "cells": [{"name": name, "base": base_name(name), **entry} for name, entry in sorted(patch.items())],
-        "redrive": redrive,
-        "leaves": leaves,
-    }
+    used = {value for cell in cells for value in cell["pins"].values()}
+    leaves = {key: leaf for key, leaf in leaves.items() if key in used}
     with open(args.out, "w") as handle:
-        json.dump(result, handle, indent=1, sort_keys=True)
-    logic = sum(1 for entry in patch.values() if cells[entry["master"]]["kind"] == "comb")
-    print(f"eco1_patch: {len(added)} new registers and gates, {len(changed)} changed registers, "
-          f"{logic} logic cells, {len(leaves)} inputs from the 1.0 design")
+        json.dump({"cells": cells, "redrive": redrive, "takeover": takeover, "leaves": leaves},
+                  handle, indent=1, sort_keys=True)
+    flops = sum(cell["master"].startswith("sg13g2_df") for cell in cells)
+    print(f"eco1_patch: {len(cells)} cells ({flops} flops), {len(redrive)} register inputs and "
+          f"{len(takeover)} register outputs rewired, {len(leaves)} inputs from the 1.0 design")
 
 
 if __name__ == "__main__":
