@@ -10,6 +10,42 @@ synth = "build/flow/results/ihp-sg13g2/pennon_hdr/eco1/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pennon_hdr/eco1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/pennon_hdr/eco1/6_final.gds"
 
+# ECO 1 is made on release 1.0's final database, which make rebuilds bit for bit
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+    "u_alias.recursion_v_q[1]$_SDFF_PP0_",
+    "u_align.delay_luma_q[2][11]$_DFF_P_",
+    "u_cfg_reset.stage2_q$_DFF_P_",
+    "u_csr.black_q[2]$_SDFFE_PN0P_",
+    "u_csr.coeff[99]$_SDFF_PN0_",
+    "u_linebuf.win[57]$_DFF_P_",
+    "u_pix_reset.stage2_q$_DFF_P_",
+]
+reason = "the patch removes no 1.0 cell; the repair round after it resizes these seven flops to sg13g2_sdfrbpq_2 (five now drive the scan input of a new register, two the patch's reset logic), and legalizing the wider cells moves six of them by one site or one row and u_csr.coeff[99] by 48 um; fillers are not compared"
+
+# the ECO's own targets, from its plan in runs/11_eco1.rst
+[[goal]]
+figure = "cells_added"
+max = 650
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1700
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
