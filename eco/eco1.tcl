@@ -362,18 +362,36 @@ foreach inst $new_cells {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
 }
 
-# Groups of at most eight loads, cut in halves across their longer side.
+# Groups of at most eight loads within 80 um, cut in halves across their longer side. The
+# first placement spread the new shadow registers over 400 um, and a leaf buffer at the mean
+# place of eight of them gave 432 ps of clock slew at the typical corner, against 150.
 proc groups {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $size && max($span_x, $span_y) <= 80000)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
-    set half [expr {int(ceil([llength $items] / 2.0 / $size)) * $size}]
+    set half [expr {[llength $items] <= $size ? [llength $items] / 2 : int(ceil([llength $items] / 2.0 / $size)) * $size}]
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $size] [groups [lrange $sorted $half end] $size]
+}
+
+# Only the new cells move: everything else is locked while they are legalized.
+proc legalize {} {
+    global created
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $created $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 proc mean_place {items} {
@@ -402,7 +420,8 @@ proc nearest {candidates x y} {
 
 # Items are {iterm x y}. Buffers of the given master drive groups of eight, level by level,
 # until the top level fits the room left on the source nets, where each item joins the nearest
-# net with room. Sources are {net x y}.
+# net with room. Sources are {net x y}. A clock gets one level only, so that its new registers
+# sit as many buffers down the tree as their neighbours.
 set added_buffers 0
 proc fan_out {items master prefix sources {clock 0}} {
     global added_buffers
@@ -411,7 +430,7 @@ proc fan_out {items master prefix sources {clock 0}} {
         incr room [expr {8 - [llength [loads [lindex $source 0]]]}]
     }
     set level 0
-    while {[llength $items] > max(1, $room / 2)} {
+    while {[llength $items] > max(1, $room / 2) && !($clock && $level == 1)} {
         set parents {}
         foreach group [groups $items 8] {
             lassign [mean_place $group] x y
@@ -459,6 +478,10 @@ proc clock_domain {inst} {
         set net [[$source findITerm $pin] getNet]
     }
 }
+
+# The patch cells are legalized first, so that the buffers and ties below are placed among
+# them where they end up.
+legalize
 
 # deferred inputs by kind
 set by_kind [dict create]
@@ -690,18 +713,7 @@ foreach domain {cfg_clk pix_clk} {
     }
 }
 
-# Only the new cells move: everything else is locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $created $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize
 check_placement -verbose
 
 set file [open $::env(REPORTS_DIR)/eco1_removed.txt w]
