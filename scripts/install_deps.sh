@@ -8,8 +8,12 @@ if ! python3 -c "import pytest" 2>/dev/null; then
     python3 -m pip install --quiet pytest
 fi
 
+if ! command -v patch >/dev/null; then
+    apt-get update -qq && apt-get install -y -qq patch >/dev/null
+fi
+
 missing=0
-for tool in signoff verilator iverilog yosys openroad sta make python3; do
+for tool in signoff verilator iverilog yosys openroad sta make python3 patch; do
     if ! command -v "$tool" >/dev/null; then
         echo "missing tool: $tool" >&2
         missing=1
