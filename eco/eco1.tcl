@@ -298,15 +298,20 @@ while {[llength $idle]} {
 utl::info FLW 1106 "[llength $removed] cells of the 1.0 logic removed."
 
 # Each patch cell goes to the mean place of what it connects to: the drivers of its 1.0 inputs,
-# the registers it drives and its neighbours in the patch, settled over a few passes.
+# the registers it drives and its neighbours in the patch, settled over a few passes. A register
+# on a 1.0 clock tree (its clock is still to be connected here) goes by its loads alone, since a
+# leaf of that tree can reach it anywhere. Placed between the configuration registers and the
+# ingress stage, the new shadows drove 302 fF over 300 and their leaves had 167 ps of slew at
+# the typical corner, against 150.
 set anchors [dict create]
 set neighbours [dict create]
 foreach inst $new_cells {
     set fixed {}
     set moving {}
+    set register [expr {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm CLK] getNet] eq "NULL"}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial] || ($register && [$iterm isInputSignal])} {
             continue
         }
         if {[dict exists $patch_nets [$net getName]]} {
