@@ -77,8 +77,9 @@ The 330 slew misses after the patch were its own unbuffered inputs, such as
 the write data from the ports. ``eco/eco1_fill.tcl`` kept 301,681 of 1.0's
 fillers and displaced 4,006.
 
-The whole sign-off of this database passed every check that finished
-before it was stopped, but for ``clocks``::
+The whole sign-off of this database passed every check but ``clocks`` and
+``drc``, whose run was stopped after its front-end, back-end, well and four
+of six extra rule groups had finished without a marker::
 
     fail slew/func/typ_1p20V_25C: 431.86 ps (at most 150), u_csr.phase_black[20]/CLK; 16 of 3828 pins over
 
@@ -89,3 +90,29 @@ group's registers were spread over 400 um. ``frozen`` passed with
 nets_rerouted=1528``. The seven moved cells are 1.0 flops that the repair
 round resized to ``sg13g2_sdfrbpq_2``, and they are listed under
 ``[frozen] except``.
+
+Run L: buffers placed among the legal patch
+-------------------------------------------
+
+``eco/eco1.tcl`` now legalizes the patch cells first, then builds the clock,
+scan enable and tie groups from their legal places, in groups of at most
+eight within 80 um, with a single level of leaf buffers for a clock. The
+rest of the run was as in run K (``0 cells of the 1.0 logic removed``, 654
+nets routed again, 4,011 fillers displaced). Its sign-off, stopped after the
+checks below, passed every check but three::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_csr.phase_black[17]/Q 301.7 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 167.58 ps (at most 150), u_csr.phase_black[23]/CLK; 5 of 3828 pins over
+    fail placement: 1 changes: _65542_ (was 1076.64 272.16 MX, is 1064.16 268.38 R0)
+
+The patch placed each new shadow register at the mean place of its data
+input (the configuration register, near the register file) and its loads
+(the phase multiplexer, at the ingress stage), so the 49 shadows lay between
+the two, spread over 400 by 460 um. Their outputs drove long wires, and
+their leaf groups were wide. The frozen item changed because the repair
+round resized and moved a different set of 1.0 cells than in run K, so
+``[frozen] except`` must follow the final run.
+
+The fix places a new register that hangs off a 1.0 clock tree by its loads
+alone, since a leaf of that tree can reach it anywhere. The shadows then lie
+by the phase multiplexer, within 200 by 265 um.
