@@ -885,11 +885,60 @@ existing clock trees one level above the leaves, and join the scan chains
 next to registers of their own clock, so the chains keep their ports and
 lengths within one flop.
 
-The table below compares the views of the two releases. The timing model of
-each corner changes only by what the ECO's rerouting and repair moved, and
-the chip must take the 1.1 Liberty and SDC with the 1.1 GDS.
+The table below compares the views of the two releases, giving for each kind
+of timing arc the largest change of any table entry. The AXI4-Lite read
+address now also selects the new words ahead of the read data register, so
+its setup requirement grows, by up to 2.0 ns at the slow corner in the
+model's table. It stays inside the specification's 7.8 ns input budget on
+``cfg_clk``, which sign-off checks. The other arcs move by what the ECO's
+rerouting and repair moved. The chip must take the 1.1 Liberty and SDC with
+the 1.1 GDS. Power on the workload rises by 0.25 mW, and the IR drop is
+unchanged.
 
 .. generated table: release_changes
+
+.. list-table:: Release 1.1 against 1.0: views of run M (commit a3d8929) against run I (1.0 database, rebuilt) (commit f604a65)
+   :header-rows: 1
+
+   * - view or figure
+     - largest change
+     - where
+   * - LEF abstract (outline, pins, blockages)
+     - unchanged
+     -
+   * - setup and hold of the inputs, slow_1p08V_125C
+     - +2.049 ns
+     - ``s_axil_araddr[2]``
+   * - clock to output, slow_1p08V_125C
+     - +0.132 ns
+     - ``scan_out[0]``
+   * - clock tree path, slow_1p08V_125C
+     - +0.198 ns
+     - ``cfg_clk``
+   * - setup and hold of the inputs, typ_1p20V_25C
+     - +1.179 ns
+     - ``s_axil_araddr[2]``
+   * - clock to output, typ_1p20V_25C
+     - +0.076 ns
+     - ``scan_out[0]``
+   * - clock tree path, typ_1p20V_25C
+     - +0.130 ns
+     - ``cfg_clk``
+   * - setup and hold of the inputs, fast_1p32V_m40C
+     - +0.696 ns
+     - ``s_axil_araddr[2]``
+   * - clock to output, fast_1p32V_m40C
+     - +0.048 ns
+     - ``scan_out[0]``
+   * - clock tree path, fast_1p32V_m40C
+     - +0.090 ns
+     - ``cfg_clk``
+   * - power on the workload
+     - 39.35 mW to 39.60 mW
+     -
+   * - static IR drop
+     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
+     -
 
 .. end of generated table
 

@@ -26,7 +26,7 @@ except = [
     "u_linebuf.win[57]$_DFF_P_",
     "u_pix_reset.stage2_q$_DFF_P_",
 ]
-reason = "the patch removes and moves no 1.0 cell; the repair round after it resizes these ten cells (seven flops to sg13g2_sdfrbpq_2, most of them now driving the scan input of a new register or the patch reset logic, and three gates), and legalizing the wider cells moves them, seven by one site or one row and three by 12 to 46 um; fillers are not compared"
+reason = "the patch removes and moves no 1.0 cell; the repair round after it resizes these ten cells (seven flops to sg13g2_sdfrbpq_2, most of them now driving the scan input of a new register or the patch reset logic, and three gates), and legalizing the wider cells moves them, five by one site, one by one row and four by 3 to 46 um; fillers are not compared"
 
 # the ECO's own targets, from its plan in runs/11_eco1.rst
 [[goal]]
