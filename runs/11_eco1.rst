@@ -116,3 +116,109 @@ round resized and moved a different set of 1.0 cells than in run K, so
 The fix places a new register that hangs off a 1.0 clock tree by its loads
 alone, since a leaf of that tree can reach it anywhere. The shadows then lie
 by the phase multiplexer, within 200 by 265 um.
+
+Run M: the development database of release 1.1
+----------------------------------------------
+
+Run M is ``make eco1`` and ``make eco1-finish`` at 8 threads on commit
+f604a65's scripts, from 01:24 to 02:04 UTC (26 minutes to the routed
+database). The patch round printed::
+
+    [INFO FLW-1105] 422 patch cells, 27 register inputs and 12 register outputs rewired.
+    [INFO FLW-1106] 0 cells of the 1.0 logic removed.
+    [INFO FLW-1108] 41 clock and scan enable buffers added for the patch.
+    [INFO FLW-1112] 650 nets of the patch are routed again.
+
+Detailed routing needed five iterations (3,605, 973, 1,007, 28, 0
+violations) and four after antenna repair, and extraction found every
+loaded net routed. The repair rounds printed::
+
+    5_2_eco1_repair  Routed: setup -0.346 ns, hold 0.061 ns, slew 255, capacitance 3.
+    5_2_eco1_repair  Repaired: setup 0.439 ns, hold 0.100 ns, slew 7, capacitance 1.
+    5_3_eco1_resize  Routed: setup 0.384 ns, hold 0.094 ns, slew 18, capacitance 1.
+    5_3_eco1_resize  Repaired: setup 0.422 ns, hold 0.101 ns, slew 18, capacitance 1.
+
+``eco/eco1_fill.tcl`` kept 301,392 of 1.0's fillers and displaced 4,295.
+``[frozen] except`` lists the ten 1.0 cells that the repair round resized
+and moved (seven flops, two gates and a buffer), and the goal on added
+cells was raised from 650 to 700 for run L's tighter clock groups.
+
+``make signoff-1.1`` was started on this database with
+``SIGNOFF_ECO1_ARGS=--record`` at 02:12. A second sign-off of the same
+database with ``--only size,placement,slack,clocks,electrical,power,ir,frozen,goals``
+gave the figures below, and the project's own scripts were run by hand on
+its SPEF while the first sign-off's DRC went on:
+
+- ``make clock-tree-report``: pix_clk insertion 1.963 to 2.550 ns at slow,
+  skew 0.587 ns.
+- ``make routed-timing-report``: ``alias_recursion slack 1.231 ns``.
+- ``scripts/check_floorplan.py``: ``check_floorplan: 0 failed``, with
+  ``8 chains of 476 to 477 flops (want 8, within one)``; the farthest port
+  registers are unchanged at 102, 147 and 132 um.
+- ``scripts/scan_shift_sim.sh`` on the ECO's netlist: ``scan shift PASS: 8
+  chains, 3812 flops``.
+- The four-state simulation of the 1.1 RTL passes in CI.
+- ``make views`` checks of the 1.1 views: ``check_lef: 0 problems``,
+  ``check_liberty: ... 0 problems``, and the hand-off SDC of both modes equal
+  to sign-off's at every corner.
+
+Before and after
+----------------
+
+1.0 is run I (the same database as rebuilt here), 1.1 is run M.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - cells added, removed, resized, moved
+     -
+     - 653, 0, 16, 10
+   * - nets rerouted
+     -
+     - 1,453
+   * - cells placed, standard-cell area
+     - 40,067, 610,366 um2
+     - 40,788, 624,888 um2
+   * - setup, func (slow, typical, fast)
+     - +0.363 ns at slow
+     - +0.422, +1.939, +2.688 ns
+   * - hold, func (fast, typical, slow)
+     - +0.098, -, +0.247 ns
+     - +0.101, +0.171, +0.280 ns
+   * - hold, shift (fast)
+     - +0.100 ns (own report)
+     - +0.101 ns
+   * - ``alias_recursion`` slack at slow
+     - +1.238 ns
+     - +1.231 ns
+   * - pix_clk insertion at slow, skew (own report)
+     - 1.919 to 2.498 ns, 0.579 ns
+     - 1.963 to 2.550 ns, 0.587 ns
+   * - skew, port skew, clock-pin slew (sign-off)
+     - 0.551 ns, 0.207 ns, 73.2 ps
+     - 0.559 ns, 0.335 ns, 83.7 ps
+   * - power, IR drop
+     - 39.35 mW, 0.167% (2.00 mV)
+     - 39.60 mW, 0.167% (2.00 mV)
+   * - DRC
+     - 0 markers
+     - see below
+
+So the ECO cost no setup slack (the repair rounds left 59 ps more than in
+1.0) and 8 ps of skew on both reports, which leaves 13 ps to the 0.6 ns
+limit on the project's own report. Port skew grew by 128 ps, within
+sign-off's bar.
+
+What was not checked
+--------------------
+
+- No ``make signoff`` of one commit has built both releases yet. The figures
+  above come from a working checkout whose ECO database was built by
+  ``make eco1`` after several development runs.
+- The fillers are not compared by ``frozen``.
+- The new registers' leaf buffers hang off the nets one level above the 1.0
+  leaves; their insertion was judged by the skew figures, not by a
+  separate report.

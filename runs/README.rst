@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. ``signoff.csv`` holds the main
+One row per run that decided something. Runs J to M are the ECO of release
+1.1 on 1.0's final database. ``signoff.csv`` holds the main
 figures of run H, written by ``make signoff SIGNOFF_ARGS=--record``. Run I,
 the release run, compared its figures with the file and matched all 17. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
@@ -171,3 +172,43 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 610,366
      - :doc:`10_release`
+   * - run J, ECO 1 by fan-in cones from the 1.1 netlist
+     - 6b1986e
+     - patch placed, detailed routing stopped at 3,743 violations
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - :doc:`11_eco1`
+   * - run K, ECO 1 as a small patch
+     - 54737d2
+     - GDS, sign-off stopped in DRC: clock-pin slew at typical failed
+     - +0.42 (flow)
+     -
+     - +0.101 (flow)
+     - 0
+     - none in 7 of 9 rule groups
+     -
+     - :doc:`11_eco1`
+   * - run L, buffers placed among the legal patch
+     - be0a5ee
+     - GDS, sign-off stopped: capacitance, clock-pin slew, frozen failed
+     - +0.412 (flow)
+     -
+     - +0.101 (flow)
+     - 0
+     - not run
+     -
+     - :doc:`11_eco1`
+   * - run M, release 1.1 development database
+     - f604a65
+     - GDS, whole sign-off (see the record for its verdict)
+     - +0.422 (sign-off)
+     - 0
+     - +0.101 at fast, +0.280 at slow
+     - 0
+     - see the record
+     - 624,888
+     - :doc:`11_eco1`

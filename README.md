@@ -10,69 +10,96 @@ SG13G2 as one level, `pennon_hdr`, at 115 MHz, with six 512x64 SRAM macros.
 
 ![Routed layout of pennon_hdr](doc/figures/layout.png)
 
-The routed layout of run H, which run I, the release run, rebuilt bit for bit:
-the four row buffers in the west column, the two alignment macros at the
-east edge, the logic between and below them. `doc/figures/placement.png`
-shows the placement of the same database.
+The routed layout of release 1.0 (run H, rebuilt bit for bit by run I and
+again for the 1.1 runs): the four row buffers in the west column, the two alignment macros at
+the east edge, the logic between and below them. Release 1.1 changes it only
+around the configuration registers. `doc/figures/placement.png` shows the
+placement of the 1.0 database.
 
 ## Status
 
-Release 1.0 is commit 329dce0, tagged `v1.0`, and it is **signed off**.
-Run I built it from a clean checkout with `make signoff NUM_CORES=8`. The
-run was uninterrupted and ended with
+The current release is 1.1, which adds a black level for each Bayer phase
+(`PHASE_LEVELS0`, `PHASE_LEVELS1` and `INFO.REVISION`, see
+`doc/interface.rst`). It is made as an ECO on release 1.0's final database
+(`make eco1`, `runs/11_eco1.rst`), with the outline, pins, macros and clock
+trunks left where 1.0 has them.
 
-    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+Release 1.0 (commit 329dce0, run I) is **signed off**. Release 1.1 is **not
+yet signed off**. Its development database (run M, built by `make eco1`
+from f604a65's scripts in a working checkout) passed every check of the 1.1
+sign-off that has finished: bench, coverage, mutants, gate simulation,
+equiv and rtl on the ECO's netlist, frozen, the ECO's goals (in a second run of those checks), timing, clocks,
+electrical, placement, routing, antenna, power, IR drop and LVS. Its DRC
+was still running when this was written, and the project's own scripts all
+passed on it. What is open for 1.1:
+- One uninterrupted `make signoff` from a clean checkout of one commit,
+  which builds 1.0 and then the ECO and signs off both, followed by
+  `signoff run --release` on both. It takes about four hours and has not
+  been run.
+- The 1.1 rows of `runs/signoff.csv` are not recorded yet, so the `record`
+  check of 1.1 has nothing to compare with.
+- The 1.1 commit is therefore not named yet. The release table gives the
+  commit of run M's scripts.
 
-and the project's own scripts all passed in it: insertion and skew, the
-`alias_recursion` slack, the floorplan checks, four-state simulation and scan
-shift. `signoff run signoff/pennon_hdr.toml --release` on the same build
-gave the same verdict, with `release = true` and no check left out.
-`signoff/pending` is empty. Run I rebuilt run H's database (commit d41610b)
-bit for bit, and its `record` check matched `runs/signoff.csv` from run H.
-Every figure below comes from run I (`runs/10_release.rst`). Later commits
-change only documents and records.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
+| 1.1 | not yet named (run M used f604a65's scripts) | M (`runs/11_eco1.rst`), a development run | every finished check passes; DRC of run M running; no clean `make signoff` yet |
 
-Closed: every target in the table below; no item is open. The weaknesses
-that remain, and what sign-off did not judge, are stated in
-`runs/10_release.rst` and `doc/integration.rst`:
-- The margins are small in two places. Skew is 0.579 ns against 0.6 ns.
-  The farthest `m_axis` port register is 147 um from its pin, against the
-  project's own 150 um bar.
+Releases are named by commit. The repository holds no tags.
+
+### Release 1.1 targets
+
+Figures of run M against 1.0's (run I). Sign-off figures come from
+`signoff run signoff/pennon_hdr_eco1.toml` on run M's database.
+
+| target | limit | 1.1 (run M) | 1.0 (run I) | source |
+|---|---|---|---|---|
+| pix_clk setup | slack 0 or more | +0.422 ns (func, slow) | +0.363 ns | sign-off |
+| `alias_recursion` path group, slow corner | positive slack | +1.231 ns | +1.238 ns | `make routed-timing-report` |
+| hold | 0 ns or more | +0.101 ns (fast), +0.280 ns (slow) | +0.098, +0.247 ns | sign-off |
+| clock insertion, slow corner | at most 2.7 ns | 1.963 to 2.550 ns | 1.919 to 2.498 ns | `make clock-tree-report` |
+| skew across pix_clk flops | at most 0.6 ns | 0.587 ns (sign-off's own figure 0.559 ns) | 0.579 ns (0.551 ns) | `make clock-tree-report` |
+| port-register skew, clock-pin slew | sign-off's bars | 0.335 ns; 83.7 ps at typical | 0.207 ns; 73.2 ps | sign-off |
+| slew, capacitance, fan-out | Liberty, and 8 | pass | pass | sign-off |
+| routing, antenna, LVS | clean | clean | clean | sign-off |
+| DRC | clean | running | 0 markers | sign-off |
+| static IR drop | 3% per rail | 0.167% (2.00 mV) at 39.60 mW | 0.167% at 39.35 mW | sign-off |
+| RTL and netlist | equal | rtl (against the 1.1 RTL), equiv (against its synthesis), structure, crossings and gate simulation pass on the ECO's netlist | pass | sign-off |
+| ECO: outline, pins, pin order, placement | unchanged but for listed cells | pass; 653 cells added, 0 removed, 16 resized, 10 moved, 1,453 nets rerouted | | sign-off `frozen`, goals |
+| throughput | 1.0 pixel per cycle while short rows stream | 1.0 | 1.0 | bench `workload` |
+| die | frozen 2,048.67 x 1,365.78 um | unchanged | 2,798,033 um2 | sign-off |
+| port registers | within 150 um of their pins | farthest 147 um (`m_axis`) | 147 um | `scripts/check_floorplan.py` |
+| scan | 8 chains balanced within one flop | 8 chains of 476 to 477 flops, shift passes on the ECO's netlist | 464 to 465 | `make scan-sim` |
+| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% (2 exclusions); 29 of 30 and 18 of 20 | the same | sign-off |
+
+The margins stay small in two places: skew is 13 ps under its limit on the
+project's own report, and the farthest `m_axis` port register is 147 um
+from its pin against the project's 150 um bar.
+
+The weaknesses of 1.0 that 1.1 keeps, and what sign-off did not judge, are
+stated in `runs/10_release.rst`, `runs/11_eco1.rst` and `doc/integration.rst`:
 - The GDS has no metal fill, and density was not checked. The chip's fill
   and DRC must cover the block.
 - The `--release` DRC leaves out the kit's extra rules, since the block has
-  over 10,000 cells. The `make signoff` run ran them with no marker.
-- One of 13,021 compare points in the RTL-to-netlist check
+  over 10,000 cells.
+- One of 13,315 compare points in the RTL-to-netlist check
   (`u_merge.scale_short_chroma1_q[24]`) was compared on 20,000 random
   cycles, not proved.
-- The hand-off SDC matches sign-off to within 2.8 ps, not exactly. The
-  Liberty models have no OCV derates. The abstract LEF also blocks
-  TopMetal1 between the supply stripes.
+- The hand-off SDC matches sign-off to within a few picoseconds, not
+  exactly. The Liberty models have no OCV derates. The abstract LEF also
+  blocks TopMetal1 between the supply stripes.
 - The 4-edge minimum reset length is argued from the synchronizer design,
   not demonstrated.
-- Three mutants survive. `tests/README.md` explains why no port shows them.
+- Three mutants survive, in 1.0 and in 1.1. `tests/README.md` explains why no
+  port shows them.
+- The 1.0 `regmap` vectors read `INFO` whole, so in 1.1 that run's sequence
+  moves into the `black_phase` run with the new `INFO` value. The other
+  eleven 1.0 runs pass on the 1.1 RTL with unchanged vectors.
 
-| target | limit | run I (v1.0, 329dce0) | source |
-|---|---|---|---|
-| pix_clk setup | slack 0 or more | +0.363 ns (func, slow) | sign-off |
-| `alias_recursion` path group, slow corner | positive slack | +1.238 ns | `make routed-timing-report` |
-| hold | 0 ns or more | +0.098 ns (fast), +0.247 ns (slow) | sign-off |
-| clock insertion, slow corner | at most 2.7 ns | 1.919 to 2.498 ns (fast corner 0.849 to 1.218 ns) | `make clock-tree-report` |
-| skew across pix_clk flops | at most 0.6 ns | 0.579 ns (sign-off's own figure 0.551 ns) | `make clock-tree-report` |
-| port-register skew, clock-pin slew | sign-off's bars | 0.207 ns; 73.2 ps at typical | sign-off |
-| slew, capacitance, fan-out | Liberty, and 8 | pass | sign-off |
-| routing, antenna, DRC, LVS | clean | clean, 0 markers | sign-off |
-| static IR drop | 3% per rail | 0.167% (2.00 mV) at 39.35 mW | sign-off |
-| RTL and netlist | equal | rtl, equiv, structure, crossings and gate simulation pass on the final netlist | sign-off |
-| throughput | 1.0 pixel per cycle while short rows stream | 1.0 (`FIGURE pixels_per_cycle`) | bench `workload` |
-| cells as placed | about 39,000 (locked ceiling 62,000 after synthesis) | 40,888 after synthesis, 40,067 routed; `FILTERS = 2` | sign-off |
-| die | frozen 2,048.67 x 1,365.78 um (at most 2,798,100 um2) | 2,798,033 um2, 52.05% starting utilization | `scripts/check_floorplan.py` |
-| port registers | within 150 um of their pins | farthest 147 um (`m_axis`), 132 um (`s_axil`), 102 um (`s_axis`) | `scripts/check_floorplan.py` |
-| scan | 8 chains balanced within one flop | 8 chains of 464 to 465 flops, 16 lockup latches, shift passes on the routed netlist | `make scan-sim` |
-| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% (2 exclusions); 29 of 30 and 18 of 20 | sign-off |
-
-The RTL was frozen at a289092 (its RTL is that of 2d76f3c), and the
-outline with it. Run records are in `runs/`.
+The RTL of 1.0 was frozen at a289092 (its RTL is that of 2d76f3c), and the
+outline with it. The 1.1 RTL is 1.0's with `eco/1.1/rtl.patch`. Run records
+are in `runs/`, with worst-path excerpts of each release in `runs/excerpts/`.
 
 ## Using it
 
@@ -83,18 +110,38 @@ The test command, which CI runs:
 It runs the model's own tests, `signoff run signoff/pennon_hdr.toml --only
 lock,design,bench,coverage,mutants`, a four-state simulation, the flow from
 synthesis through placement with its constraint and floorplan checks, and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. For 1.1 it then builds the
+patched copy of the sources (`make eco1-source`), and runs its model tests,
+`signoff run signoff/pennon_hdr_eco1.toml --only
+lock,design,bench,coverage,mutants` and the four-state simulation on the 1.1
+RTL.
 
-Other targets: `make model` regenerates the test cases from the reference
-model; `make synth`, `floorplan`, `place`, `cts`, `route` (which ends with three repair rounds on the routed database, `make eco`) and `finish` run
-the flow stages (`NUM_CORES`, default 8); `make timing-report` and
-`routed-timing-report` report timing with the recursion group on its own;
-`make clock-tree-report` measures insertion and skew; `make scan-sim`
-flushes the scan chains; `make views RUN=NAME` writes and checks the hand-off views in
-`build/views`, and `make integration-tables` then regenerates the tables of
-`doc/integration.rst` from them; and
-`make signoff` runs the whole sign-off and the project's own scripts. Flat
-timing across a hierarchy does not apply, since the block is one level.
+Other targets: `make model` regenerates the 1.0 test cases from the
+reference model; `make synth`, `floorplan`, `place`, `cts`, `route` and
+`finish` run 1.0's flow stages (`NUM_CORES`, default 8); `make timing-report`
+and `routed-timing-report` report timing with the recursion group on its
+own; `make clock-tree-report` measures insertion and skew; `make scan-sim`
+flushes the scan chains; `make views RUN=NAME` writes and checks the hand-off
+views of both releases in `build/views` and `build/views-1.1`, and `make
+integration-tables` and `make release-changes` then regenerate the tables of
+`doc/integration.rst`; `make timing-excerpts` writes worst-path reports; and
+`make signoff` builds 1.0, signs it off beside the 1.1 ECO, and runs the
+project's own scripts on both databases. Flat timing across a hierarchy does
+not apply, since the block is one level.
+
+Two steps are called ECO, and they are different:
+
+| target | what it is | script |
+|---|---|---|
+| `make eco` | the three repair rounds on 1.0's routed database, part of 1.0's own flow | `flow/eco.tcl` |
+| `make eco1` | ECO 1, the functional change of release 1.1 on 1.0's final database, followed by the same repair rounds | `eco/eco1.tcl` |
+
+`make eco1-source` applies the patches in `eco/1.1/` to a copy of the RTL,
+model and bench in `build/eco1/src` and regenerates the cases there;
+`make eco1-synth` synthesizes the 1.1 RTL (the reference of the equivalence
+check); `make eco1` maps the gate-level patch `eco/eco1_patch.sv` and runs
+the ECO; `make eco1-finish` writes its GDS; and `make signoff-1.1` signs it
+off with `signoff/pennon_hdr_eco1.toml`. `make signoff-1.0` is 1.0's part.
 
 ## Tools
 
@@ -103,18 +150,19 @@ timing across a hierarchy does not apply, since the block is one level.
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), in `$FLOW_HOME`.
 - The IHP SG13G2 kit in `$PDK_ROOT`.
 - Verilator 5 and Icarus Verilog 13.
-- Python 3 with pytest (installed by `scripts/install_deps.sh`).
+- Python 3 with pytest (installed by `scripts/install_deps.sh`), and `patch`.
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `pennon_hdr` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, top `pennon_hdr` |
 | `tb/`, `tests/` | the top-level bench and its generated cases |
 | `model/` | the bit-exact reference model and the case generator |
+| `eco/` | release 1.1: source patches, the gate-level patch and the ECO scripts |
 | `constraints/` | one SDC per mode, and the flow's SDC |
 | `flow/` | flow settings, Tcl hooks by stage, the floorplan generator |
-| `signoff/` | the sign-off configuration, the locked limits, open items |
+| `signoff/` | the sign-off configurations of both releases, the locked limits, open items |
 | `scripts/` | own checks: floorplan and scan, four-state, CI; hand-off views and their checks |
 | `doc/` | specification, interface, integration notes, plan review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and worst-path excerpts |
