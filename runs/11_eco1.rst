@@ -144,7 +144,15 @@ and moved (seven flops, two gates and a buffer), and the goal on added
 cells was raised from 650 to 700 for run L's tighter clock groups.
 
 ``make signoff-1.1`` was started on this database with
-``SIGNOFF_ECO1_ARGS=--record`` at 02:12. A second sign-off of the same
+``SIGNOFF_ECO1_ARGS=--record`` at 02:12 and ended at 04:30 with
+``signoff-1.1 target: status 0``. The verdict was::
+
+    SIGNOFF PASS pennon_hdr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+DRC took 6,956 s and found no marker (density not checked, the SRAMs as
+black boxes). ``record`` wrote the 15 figures of ``pennon_hdr_eco1`` to
+``runs/signoff.csv`` beside 1.0's, which were left as they were. The same
+target's own scripts passed again after it, with the figures below. A second sign-off of the same
 database with ``--only size,placement,slack,clocks,electrical,power,ir,frozen,goals``
 gave the figures below, and the project's own scripts were run by hand on
 its SPEF while the first sign-off's DRC went on:
@@ -205,7 +213,7 @@ Before and after
      - 39.60 mW, 0.167% (2.00 mV)
    * - DRC
      - 0 markers
-     - see below
+     - 0 markers
 
 So the ECO cost no setup slack (the repair rounds left 59 ps more than in
 1.0) and 8 ps of skew on both reports, which leaves 13 ps to the 0.6 ns
@@ -215,9 +223,10 @@ sign-off's bar.
 What was not checked
 --------------------
 
-- No ``make signoff`` of one commit has built both releases yet. The figures
-  above come from a working checkout whose ECO database was built by
-  ``make eco1`` after several development runs.
+- No ``make signoff`` of one commit has built both releases yet, and no
+  ``signoff run --release`` was made on 1.1. The figures above come from a
+  working checkout whose ECO database was built by ``make eco1`` after
+  several development runs.
 - The fillers are not compared by ``frozen``.
 - The new registers' leaf buffers hang off the nets one level above the 1.0
   leaves; their insertion was judged by the skew figures, not by a

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Runs J to M are the ECO of release
-1.1 on 1.0's final database. ``signoff.csv`` holds the main
+1.1 on 1.0's final database, and the ``pennon_hdr_eco1`` rows of
+``signoff.csv`` are run M's. ``signoff.csv`` holds the main
 figures of run H, written by ``make signoff SIGNOFF_ARGS=--record``. Run I,
 the release run, compared its figures with the file and matched all 17. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
@@ -204,11 +205,11 @@ is standard-cell area without the six macros (900,614 um2).
      - :doc:`11_eco1`
    * - run M, release 1.1 development database
      - f604a65
-     - GDS, whole sign-off (see the record for its verdict)
+     - GDS, whole sign-off, SIGNOFF PASS (``make signoff-1.1``)
      - +0.422 (sign-off)
      - 0
      - +0.101 at fast, +0.280 at slow
      - 0
-     - see the record
+     - 0
      - 624,888
      - :doc:`11_eco1`

@@ -14,3 +14,18 @@ pennon_hdr,setup_slack_ns,0.362525
 pennon_hdr,synth_cells,40888
 pennon_hdr,timed_endpoints,16234
 pennon_hdr,wire_length_um,2.22778e+06
+pennon_hdr_eco1,bench_cycles,41649
+pennon_hdr_eco1,bench_pixels_per_cycle,1
+pennon_hdr_eco1,cell_area_um2,624888
+pennon_hdr_eco1,core_area_um2,2.70012e+06
+pennon_hdr_eco1,die_area_um2,2.79803e+06
+pennon_hdr_eco1,excepted_endpoints,2320
+pennon_hdr_eco1,exceptions,12
+pennon_hdr_eco1,hold_slack_ns,0.101053
+pennon_hdr_eco1,max_delays_ns,28.695
+pennon_hdr_eco1,period_ns,8.695
+pennon_hdr_eco1,power_mw,39.6011
+pennon_hdr_eco1,setup_slack_ns,0.421831
+pennon_hdr_eco1,synth_cells,40894
+pennon_hdr_eco1,timed_endpoints,16674
+pennon_hdr_eco1,wire_length_um,2.39224e+06

@@ -25,26 +25,25 @@ The current release is 1.1, which adds a black level for each Bayer phase
 trunks left where 1.0 has them.
 
 Release 1.0 (commit 329dce0, run I) is **signed off**. Release 1.1 is **not
-yet signed off**. Its development database (run M, built by `make eco1`
-from f604a65's scripts in a working checkout) passed every check of the 1.1
-sign-off that has finished: bench, coverage, mutants, gate simulation,
-equiv and rtl on the ECO's netlist, frozen, the ECO's goals (in a second run of those checks), timing, clocks,
-electrical, placement, routing, antenna, power, IR drop and LVS. Its DRC
-was still running when this was written, and the project's own scripts all
-passed on it. What is open for 1.1:
+yet signed off as a release**: its development database (run M, built by
+`make eco1` from f604a65's scripts in a working checkout) gave
+
+    SIGNOFF PASS pennon_hdr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+in `make signoff-1.1`, whose own scripts (insertion and skew, the
+`alias_recursion` slack, floorplan, four-state and scan shift) all passed
+too. DRC found no marker in 6,956 s. What is open for 1.1:
 - One uninterrupted `make signoff` from a clean checkout of one commit,
   which builds 1.0 and then the ECO and signs off both, followed by
   `signoff run --release` on both. It takes about four hours and has not
   been run.
-- The 1.1 rows of `runs/signoff.csv` are not recorded yet, so the `record`
-  check of 1.1 has nothing to compare with.
-- The 1.1 commit is therefore not named yet. The release table gives the
-  commit of run M's scripts.
+- That commit then becomes the 1.1 commit. Run M recorded the 1.1 rows of
+  `runs/signoff.csv`, which that run's `record` check will compare with.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
-| 1.1 | not yet named (run M used f604a65's scripts) | M (`runs/11_eco1.rst`), a development run | every finished check passes; DRC of run M running; no clean `make signoff` yet |
+| 1.1 | not yet named (run M used f604a65's scripts) | M (`runs/11_eco1.rst`), a development run | SIGNOFF PASS in `make signoff-1.1`; no clean `make signoff` or `--release` run yet |
 
 Releases are named by commit. The repository holds no tags.
 
@@ -63,7 +62,7 @@ Figures of run M against 1.0's (run I). Sign-off figures come from
 | port-register skew, clock-pin slew | sign-off's bars | 0.335 ns; 83.7 ps at typical | 0.207 ns; 73.2 ps | sign-off |
 | slew, capacitance, fan-out | Liberty, and 8 | pass | pass | sign-off |
 | routing, antenna, LVS | clean | clean | clean | sign-off |
-| DRC | clean | running | 0 markers | sign-off |
+| DRC | clean | 0 markers | 0 markers | sign-off |
 | static IR drop | 3% per rail | 0.167% (2.00 mV) at 39.60 mW | 0.167% at 39.35 mW | sign-off |
 | RTL and netlist | equal | rtl (against the 1.1 RTL), equiv (against its synthesis), structure, crossings and gate simulation pass on the ECO's netlist | pass | sign-off |
 | ECO: outline, pins, pin order, placement | unchanged but for listed cells | pass; 653 cells added, 0 removed, 16 resized, 10 moved, 1,453 nets rerouted | | sign-off `frozen`, goals |
