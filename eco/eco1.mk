@@ -48,7 +48,7 @@ $(ECO1_DIR)/eco1_patch.v: eco/eco1_patch.sv eco/eco1_patch.ys
 	mkdir -p $(@D)
 	cp $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO1_DIR)/liberty.lib
 	yosys -q -l $(ECO1_DIR)/eco1_patch.log eco/eco1_patch.ys
-	grep -A30 "Number of cells" $(ECO1_DIR)/eco1_patch.log | grep "cells$$"
+	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(ECO1_DIR)/eco1_patch.log
 
 $(ECO1_OBJECTS)/patch.json: $(ECO1_DIR)/eco1_patch.v $(FLOW_RESULTS)/1_2_yosys.v eco/eco1_patch.py
 	mkdir -p $(@D)
