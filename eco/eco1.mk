@@ -81,8 +81,16 @@ endef
 # fillers put back where the ECO left their place free.
 eco1: $(ECO1_OBJECTS)/eco1.done
 
-$(ECO1_OBJECTS)/eco1.done: $(FLOW_RESULTS)/6_final.odb $(ECO1_OBJECTS)/patch.json eco/eco1.tcl eco/eco1_fill.tcl \
-                           flow/eco.tcl flow/extract.tcl flow/reroute.tcl
+# The ECO's run-time copies of the SRAM views, made by the rule of flow/config.mk as 1.0's are
+# (the 1.1 synthesis makes them too, but the ECO does not wait for it)
+ECO1_SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+                   $(ECO1_OBJECTS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+$(ECO1_SRAM_LIBS):
+	$(ECO1_ORFS) $@
+
+$(ECO1_OBJECTS)/eco1.done: $(FLOW_RESULTS)/6_final.odb $(ECO1_OBJECTS)/patch.json $(ECO1_SRAM_LIBS) \
+                           eco/eco1.tcl eco/eco1_fill.tcl flow/eco.tcl flow/extract.tcl flow/reroute.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	rm -f $(ECO1_RESULTS)/5_* $(ECO1_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_0_start.odb
