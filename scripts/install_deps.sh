@@ -4,8 +4,10 @@ set -euo pipefail
 : "${FLOW_HOME:=/opt/orfs/flow}"
 : "${PDK_ROOT:=/opt/pdk}"
 
+# pytest from the registry, or from the distribution where pip may not install system-wide
 if ! python3 -c "import pytest" 2>/dev/null; then
-    python3 -m pip install --quiet pytest
+    python3 -m pip install --quiet pytest || { apt-get update -qq && apt-get install -y -qq python3-pytest >/dev/null; }
+    python3 -c "import pytest" || { echo "missing: pytest for $(command -v python3)" >&2; exit 1; }
 fi
 
 if ! command -v patch >/dev/null; then
