@@ -897,7 +897,7 @@ unchanged.
 
 .. generated table: release_changes
 
-.. list-table:: Release 1.1 against 1.0: views of run M (commit a3d8929) against run I (1.0 database, rebuilt) (commit f604a65)
+.. list-table:: Release 1.1 against 1.0: views of run N (commit 0150b1f) against run N (commit 0150b1f)
    :header-rows: 1
 
    * - view or figure

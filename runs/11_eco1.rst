@@ -223,10 +223,11 @@ sign-off's bar.
 What was not checked
 --------------------
 
-- No ``make signoff`` of one commit has built both releases yet, and no
-  ``signoff run --release`` was made on 1.1. The figures above come from a
-  working checkout whose ECO database was built by ``make eco1`` after
-  several development runs.
+- Run M itself is not a ``make signoff`` of one commit, and no
+  ``signoff run --release`` was made on it: it was built in a working
+  checkout after several development runs. Run N
+  (:doc:`12_release_1_1`), the release run of 1.1, is that clean run; its
+  ECO database has the same SHA-256 as run M's.
 - The fillers are not compared by ``frozen``.
 - The new registers' leaf buffers hang off the nets one level above the 1.0
   leaves; their insertion was judged by the skew figures, not by a

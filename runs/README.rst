@@ -5,7 +5,8 @@ One row per run that decided something. Runs J to M are the ECO of release
 1.1 on 1.0's final database, and the ``pennon_hdr_eco1`` rows of
 ``signoff.csv`` are run M's. ``signoff.csv`` holds the main
 figures of run H, written by ``make signoff SIGNOFF_ARGS=--record``. Run I,
-the release run, compared its figures with the file and matched all 17. Timing is at the slow corner
+the 1.0 release run, compared its figures with the file and matched all 17.
+Run N, the 1.1 release run, compared both designs' figures with it. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -213,3 +214,23 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 624,888
      - :doc:`11_eco1`
+   * - two clean ``make signoff`` attempts for 1.1
+     - 549a87d, 8d2de32
+     - stopped in ``make`` after 1.0's flow: rules of ``eco/eco1.mk``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`12_release_1_1`
+   * - run N, release 1.1: clean ``make signoff`` of both releases, then ``signoff run --release`` on both
+     - 0150b1f (release 1.1)
+     - both GDS, whole sign-off and release runs, SIGNOFF PASS for ``pennon_hdr`` and ``pennon_hdr_eco1``
+     - +0.363 (1.0), +0.422 (1.1), sign-off
+     - 0
+     - 1.0: +0.098 at fast, +0.247 at slow; 1.1: +0.101, +0.280
+     - 0
+     - 0
+     - 610,366 (1.0), 624,888 (1.1)
+     - :doc:`12_release_1_1`

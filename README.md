@@ -24,35 +24,31 @@ The current release is 1.1, which adds a black level for each Bayer phase
 (`make eco1`, `runs/11_eco1.rst`), with the outline, pins, macros and clock
 trunks left where 1.0 has them.
 
-Release 1.0 (commit 329dce0, run I) is **signed off**. Release 1.1 is **not
-yet signed off as a release**: its development database (run M, built by
-`make eco1` from f604a65's scripts in a working checkout) gave
+Both releases are **signed off**. Release 1.1 is commit 0150b1f. One
+uninterrupted `make signoff NUM_CORES=8` from a clean clone of that commit
+(run N, `runs/12_release_1_1.rst`) built 1.0, then the ECO, and gave
 
-    SIGNOFF PASS pennon_hdr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-in `make signoff-1.1`, whose own scripts (insertion and skew, the
-`alias_recursion` slack, floorplan, four-state and scan shift) all passed
-too. DRC found no marker in 6,956 s. What is open for 1.1:
-- One uninterrupted `make signoff` from a clean checkout of one commit,
-  which builds 1.0 and then the ECO and signs off both, followed by
-  `signoff run --release` on both. It takes about four hours and has not
-  been run.
-- That commit then becomes the 1.1 commit. Run M recorded the 1.1 rows of
-  `runs/signoff.csv`, which that run's `record` check will compare with.
+and the project's own scripts passed on both databases. `signoff run
+--release` then gave SIGNOFF PASS on both. 1.0's database came out bit for
+bit as run I's, and the ECO's as run M's. The commits after 0150b1f change only
+the README, `runs/`, `doc/integration.rst`'s labels and CI's install script.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
-| 1.1 | not yet named (run M used f604a65's scripts) | M (`runs/11_eco1.rst`), a development run | SIGNOFF PASS in `make signoff-1.1`; no clean `make signoff` or `--release` run yet |
+| 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
 
 Releases are named by commit. The repository holds no tags.
 
 ### Release 1.1 targets
 
-Figures of run M against 1.0's (run I). Sign-off figures come from
-`signoff run signoff/pennon_hdr_eco1.toml` on run M's database.
+Figures of run N against 1.0's (run I). Sign-off figures come from
+`signoff run signoff/pennon_hdr_eco1.toml` in run N's `make signoff`.
 
-| target | limit | 1.1 (run M) | 1.0 (run I) | source |
+| target | limit | 1.1 (run N) | 1.0 (run I) | source |
 |---|---|---|---|---|
 | pix_clk setup | slack 0 or more | +0.422 ns (func, slow) | +0.363 ns | sign-off |
 | `alias_recursion` path group, slow corner | positive slack | +1.231 ns | +1.238 ns | `make routed-timing-report` |
@@ -72,9 +68,12 @@ Figures of run M against 1.0's (run I). Sign-off figures come from
 | scan | 8 chains balanced within one flop | 8 chains of 476 to 477 flops, shift passes on the ECO's netlist | 464 to 465 | `make scan-sim` |
 | bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% (2 exclusions); 29 of 30 and 18 of 20 | the same | sign-off |
 
-The margins stay small in two places: skew is 13 ps under its limit on the
-project's own report, and the farthest `m_axis` port register is 147 um
-from its pin against the project's 150 um bar.
+The margins stay small in three places: skew is 13 ps under its limit on the
+project's own report, the farthest `m_axis` port register is 147 um
+from its pin against the project's 150 um bar, and the ECO moved 10 1.0
+cells against its goal of at most 10. The ECO also widened cfg_clk's
+insertion spread at slow from 356 to 561 ps (its new registers' leaf buffers
+hang one level above 1.0's leaves); sign-off's skew check passes at 0.559 ns.
 
 The weaknesses of 1.0 that 1.1 keeps, and what sign-off did not judge, are
 stated in `runs/10_release.rst`, `runs/11_eco1.rst` and `doc/integration.rst`:
