@@ -39,6 +39,7 @@ ci:
 
 -include flow/flow.mk
 -include eco/eco1.mk
+-include eco/eco2.mk
 
 # Hand-off views from the final database, rebuilt whole into build/views with at most four
 # sessions at a time. RUN names the run in the manifest.
@@ -51,6 +52,7 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-1.1
+	$(MAKE) --no-print-directory views-1.2
 
 # Generated tables of doc/integration.rst, from the views, a timing session on the block at
 # each corner and a sign-off report that holds the ir check.

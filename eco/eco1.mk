@@ -142,11 +142,6 @@ signoff-1.1: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v
 	tail -n 3 $(ECO1_SIGNOFF_LOGS)/scan_shift.log; \
 	echo "signoff-1.1 target: status $$status"; exit $$status
 
-# Both releases from one checkout: 1.0's flow, then 1.0's sign-off beside the ECO and its own.
-signoff:
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
-
 # Hand-off views of release 1.1, written and checked as 1.0's are, and the table of what changed
 VIEWS_1_1_DIR := build/views-1.1
 

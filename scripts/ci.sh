@@ -35,5 +35,8 @@ step eco1-model python3 -m pytest -q -p no:cacheprovider build/eco1/src/model
 step eco1-function signoff run signoff/pennon_hdr_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-ci
 step eco1-fourstate env FOURSTATE_OUT=build/verif/fourstate-eco1 bash scripts/fourstate.sh build/eco1/src/rtl
 
+# release 1.2, spare cells on 1.1's layout: its configuration against the locked limits
+step eco2-lock signoff run signoff/pennon_hdr_eco2.toml --only lock --out build/signoff-eco2-ci
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -30,7 +30,7 @@ def largest_change(old, new, kinds):
         if timing not in kinds:
             continue
         if key not in new:
-            fail(f"arc {key} is missing from the 1.1 model")
+            fail(f"arc {key} is missing from the new model")
         for kind, before in tables.items():
             after = new[key].get(kind)
             if after is None or len(after.values) != len(before.values):
@@ -55,9 +55,10 @@ def figures(path):
         if item["name"].startswith("drop/") and match:
             drops.append(f"{item['name'][5:]} {float(match.group(1)):.3f}% ({float(match.group(2)):.2f} mV)")
     power = report.get("figures", {}).get("power_mw")
-    if power is None or not drops:
-        fail(f"{path} gives no power or IR drop")
-    return power, ", ".join(drops)
+    leakage = report.get("figures", {}).get("leakage_power_mw")
+    if power is None or leakage is None or not drops:
+        fail(f"{path} gives no power, leakage or IR drop")
+    return power, leakage, ", ".join(drops)
 
 
 def origin_of(views):
@@ -76,6 +77,8 @@ def main():
     parser.add_argument("--old-signoff", default="build/signoff/report.json")
     parser.add_argument("--new-signoff", default="build/signoff-eco1/report.json")
     parser.add_argument("--doc", default="doc/integration.rst")
+    parser.add_argument("--marker", default="release_changes")
+    parser.add_argument("--title", default="Release 1.1 against 1.0")
     args = parser.parse_args()
 
     old_models = integration_tables.models(args.old)
@@ -94,18 +97,19 @@ def main():
             change, pin = largest_change(old_arcs, new_arcs, kinds)
             rows.append([f"{label}, {name}", f"{'+' if change >= 0 else ''}{ns(change)} ns",
                          f"``{pin}``" if pin else ""])
-    old_power, old_drop = figures(args.old_signoff)
-    new_power, new_drop = figures(args.new_signoff)
+    old_power, old_leakage, old_drop = figures(args.old_signoff)
+    new_power, new_leakage, new_drop = figures(args.new_signoff)
     rows.append(["power on the workload", f"{old_power:.2f} mW to {new_power:.2f} mW", ""])
+    rows.append(["leakage power", f"{1000 * old_leakage:.2f} uW to {1000 * new_leakage:.2f} uW", ""])
     rows.append(["static IR drop", f"{old_drop} to {new_drop}", ""])
-    content = table(f"Release 1.1 against 1.0: views of run {origin_of(args.new)} against run {origin_of(args.old)}",
+    content = table(f"{args.title}: views of run {origin_of(args.new)} against run {origin_of(args.old)}",
                     ["view or figure", "largest change", "where"], rows)
     with open(args.doc) as source:
         text = source.read()
-    text = integration_tables.replace(text, "release_changes", content)
+    text = integration_tables.replace(text, args.marker, content)
     with open(args.doc, "w") as out:
         out.write(text)
-    print(f"release_changes: {args.doc} refreshed")
+    print(f"{args.marker}: {args.doc} refreshed")
 
 
 if __name__ == "__main__":
