@@ -244,17 +244,36 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_drc.rpt -verbose 1
 
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO2_OUTPUT)_routed.odb
+
 # A neighbour that the router takes off a spare's pins can break an antenna rule on its new
-# route (out_data[16] on Metal3 in run O5). A diode would change a 1.1 net, so only jumpers
-# are inserted, and the nets routed again.
+# route (out_data[16] on Metal3 in run O5). A diode would change a 1.1 net, so such a net gets
+# jumpers where the global router finds room, loses its wires and is routed again.
 for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_antennas.log]} {
+    set report $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_antennas_$round.log
+    if {![check_antennas -report_file $report]} {
         break
     }
+    set file [open $report]
+    set nets [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+    close $file
     set cells [llength [$block getInsts]]
     repair_antennas -jumper_only
     if {[llength [$block getInsts]] != $cells} {
         utl::error FLW 1206 "Antenna repair added cells."
+    }
+    foreach {line name} $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 1207 "Net $name of the antenna report is not in the design."
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 1208 "Antenna round $round: $name routed again."
     }
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_drc.rpt -verbose 1
 }
