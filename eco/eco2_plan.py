@@ -44,8 +44,10 @@ AREA_SHARE = 0.02
 TIE_FANOUT = 8
 BIN_UM = 10.0
 CANDIDATE_UM = 20.0
-# a centre needs this much room held only by fillers within 30 um
+# a centre needs this much room held only by fillers within 30 um, and a free span for a flop
+# within FLOP_SLOT_UM
 FREE_UM2 = 1200.0
+FLOP_SLOT_UM = 10.0
 
 UNITS = {
     "u_csr": "cfg",
@@ -155,6 +157,43 @@ def main():
         if any(inside(*centre, box) for box in blocked):
             free[key] = 0.0
 
+    # Free row spans, cut at the fence edges. In run O4 the flops, the widest spares, landed up
+    # to 65 um from their centres for want of a long enough span nearer, so a centre needs room
+    # for a flop close by, on its own side of any fence.
+    fences = [[value / dbu for value in region["box"]] for region in query["regions"]]
+    flop_width = master_area[KINDS[0][1]] / ((query["rows"][0][3] - query["rows"][0][1]) / dbu)
+    taken = defaultdict(list)
+    row_spans = []
+    for row in query["rows"]:
+        x0, y0, x1, y1 = (value / dbu for value in row)
+        row_spans.append((x0, y0, x1, y1))
+    for cell in query["cells"]:
+        x0, y0, x1, y1 = (value / dbu for value in cell["box"])
+        taken[round(y0, 3)].append((x0, x1))
+    for x0, y0, x1, y1 in blocked:
+        for rx0, ry0, rx1, ry1 in row_spans:
+            if ry0 < y1 and ry1 > y0:
+                taken[round(ry0, 3)].append((x0, x1))
+    spans = []
+    for rx0, ry0, rx1, ry1 in row_spans:
+        cuts = sorted(taken[round(ry0, 3)] + [(edge, edge) for fence in fences
+                                               if ry0 < fence[3] and ry1 > fence[1] for edge in (fence[0], fence[2])])
+        position = rx0
+        for x0, x1 in cuts + [(rx1, rx1)]:
+            if x0 - position >= flop_width:
+                middle = ((position + x0) / 2, (ry0 + ry1) / 2)
+                spans.append((position, x0, (ry0 + ry1) / 2, tuple(inside(*middle, fence) for fence in fences)))
+            position = max(position, x1)
+
+    def flop_slot(x, y):
+        side = tuple(inside(x, y, fence) for fence in fences)
+        for x0, x1, row_y, span_side in spans:
+            if abs(row_y - y) <= FLOP_SLOT_UM and span_side == side:
+                left, right = x0 + flop_width / 2, x1 - flop_width / 2
+                if math.hypot(max(left - x, 0.0, x - right), row_y - y) <= FLOP_SLOT_UM:
+                    return True
+        return False
+
     # candidate centres: outside obstacles and with room
     candidates = []
     reach_bins = int(30 // BIN_UM)
@@ -167,7 +206,7 @@ def main():
                 room = sum(max(free[(column + i, row + j)], 0.0)
                            for i in range(-reach_bins, reach_bins + 1)
                            for j in range(-reach_bins, reach_bins + 1))
-                if room >= FREE_UM2:
+                if room >= FREE_UM2 and flop_slot(x, y):
                     candidates.append((x, y))
             x += CANDIDATE_UM
         y += CANDIDATE_UM

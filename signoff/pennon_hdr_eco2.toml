@@ -20,7 +20,7 @@ reason = "the spare cells, their tie cells and the tie nets are the only additio
 # the ECO's own targets, from its plan in runs/13_eco2.rst
 [[goal]]
 figure = "cells_added"
-max = 963
+max = 966
 
 [[goal]]
 figure = "cells_removed"
