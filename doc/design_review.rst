@@ -228,3 +228,74 @@ are the runs of the 1.1 bench (``eco/pennon_hdr_1_1.json``).
        ``UPDATE`` (refused) and on the next ``cfg_clk`` edge (taken), and
        places a ``cfg_rst_n`` with its ``a2`` edge on a shadow load.
      - ``black_phase``
+
+Release 1.2 spares
+------------------
+
+Release 1.2 adds spare cells to the 1.1 layout before its base layers are
+committed, so that a later fix can be made in metal alone. The population
+was planned from a query of 1.1's final database (``eco/eco2_plan.py``,
+``eco/eco2_plan.json``) before any spare was placed, and the cases below
+were worked against that plan and the layout.
+
+The plan has 56 clusters and 70 sets. A set is one each of
+``sg13g2_sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1``,
+``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1`` and ``buf_2``, the most
+used masters of 1.1 for each function (``xnor2_1`` is the third most used
+gate). A cluster holds one set, or two or three where the logic nearest
+its centre is dense, with three tie-low cells for each set's 23 low inputs
+and one tie-high cell for the flops' resets. That is 966 cells and 12,980
+um2, or 2.08% of 1.1's 624,888 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - high
+     - A fix in the merge unit needs an inverter and a flop, but 1.1 has no
+       unused cell, so the fix waits for new base layers.
+     - Cluster centres are chosen greedily where they cover the most cells
+       not yet covered, within 130 um of every standard cell, and close
+       pairs are merged where one centre covers both. The 20 um left to the
+       150 um reach allows for a cluster's own spread, and each centre has
+       a free row span for a flop within 10 um, since a flop needs 16.8 um
+       and landed up to 65 um away without one (run O4).
+     - ``make spare-check`` (coverage of every kind)
+   * - U2
+     - high
+     - A spare flop on a clock leaf loads the tree and moves skew, and one
+       stitched into a chain changes every shift vector.
+     - Clock, data, scan data and scan enable are tied low and the reset
+       high. No spare is on the tree or in a chain. A flop used later needs
+       a leaf routed to it and stays unscanned.
+     - ``make spare-check`` (off the clock tree), sign-off ``frozen``
+       (``clock_tree``, ``netlist``), ``make scan-sim``
+   * - U3
+     - medium
+     - The recursion's fence is exclusive. A spare of a cluster centred
+       inside it but not in its group is illegal there, and one pushed out
+       leaves the fence's cells farther from a spare.
+     - A cluster centred in the fence is placed wholly inside it and joins
+       its group. Clusters centred outside keep out of it.
+     - ``check_placement`` in ``eco/eco2.tcl``, ``make spare-check``
+   * - U4
+     - medium
+     - One tie cell for a whole cluster drives 23 to 69 inputs, over the
+       library's fan-out limit of 8.
+     - A tie drives at most eight inputs of its own cluster, and is listed
+       ahead of them so that it is placed among them.
+     - ``make spare-check`` (inputs on ties), sign-off ``electrical``
+   * - U5
+     - low
+     - Four repeaters of one net run north through the empty northeast
+       rows, the last two about 220 um above the logic, so the reach rule
+       needs a cluster outside the logic there.
+     - Cluster ``northeast0`` sits between those repeaters and the logic.
+       It is the one cluster that serves almost no logic.
+     - ``make spare-check``

@@ -942,6 +942,419 @@ unchanged.
 
 .. end of generated table
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to release 1.1's layout, for fixes that the
+chip's ECO team can later make in metal alone. Its function, registers and
+timing views are 1.1's. The spares sit in 53 clusters placed where the
+logic is, so that every standard cell of the block lies within 150 um of a
+spare of each kind. A cluster holds one or two sets of ten kinds and its
+own tie cells. Names are ``spare_<cluster>_<kind>_<n>``, where the cluster
+is named by the unit around it (``merge3``, ``window11``) and the kind by
+the master without its prefix and drive (``nand2``, ``sdfrbpq``). Tie cells
+are ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``, and
+each drives a net of its own name with ``_net`` appended.
+
+.. generated table: spare_kinds
+
+.. list-table:: Spare kinds of release 1.2 (run O8), farthest standard cell from a spare of the kind
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+     - area (um2)
+     - farthest (um)
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``
+     - 70
+     - 4445.3
+     - 132.9
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 70
+     - 508.0
+     - 136.2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 70
+     - 508.0
+     - 136.3
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 70
+     - 381.0
+     - 132.6
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 70
+     - 1270.1
+     - 136.7
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 70
+     - 635.0
+     - 134.6
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 70
+     - 635.0
+     - 135.7
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 70
+     - 1016.1
+     - 138.0
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - 70
+     - 1016.1
+     - 134.1
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 70
+     - 635.0
+     - 139.3
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 210
+     - 1524.1
+     - tie
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 56
+     - 406.4
+     - tie
+   * - total
+     -
+     - 966
+     - 12980.2
+     -
+
+.. end of generated table
+
+Every spare input is tied inside its cluster: flop ``D``, ``SCD``, ``SCE``
+and ``CLK`` low, ``RESET_B`` high, and every gate input low. Spare outputs
+are open, and no tie cell drives more than eight inputs. The spares and
+their tie nets are marked ``dont_touch`` in the database, so that a repair
+run at the chip leaves them alone. None is on a clock tree or in a scan
+chain, so the chains are 1.1's.
+
+To use a spare in a metal-only change, disconnect the inputs it needs from
+the tie net, connect them to the new drivers, and connect its output to the
+loads. A tie cell whose inputs have all been taken is left in place. A
+spare flop used as a register also needs a clock: route a branch from the
+nearest leaf buffer of its clock tree to ``CLK`` and check that the leaf's
+fan-out stays within eight. ``RESET_B`` can stay on the tie or move to the
+synchronized reset of its domain. Such a flop is not scanned, so its
+output is unknown to the tester until a functional cycle loads it. The
+cluster list below gives each cluster's centre and its sets.
+
+.. generated table: spare_clusters
+
+.. list-table:: Spare clusters of release 1.2 (run O8): centre, sets, cells, and the farthest cell from the centre
+   :header-rows: 1
+
+   * - cluster
+     - centre (um)
+     - sets
+     - cells
+     - spread (um)
+   * - ``align0``
+     - 1128, 801
+     - 2
+     - 27
+     - 21
+   * - ``align1``
+     - 1148, 641
+     - 2
+     - 27
+     - 29
+   * - ``align2``
+     - 1368, 401
+     - 1
+     - 14
+     - 7
+   * - ``align3``
+     - 1368, 661
+     - 1
+     - 14
+     - 11
+   * - ``align4``
+     - 1388, 981
+     - 1
+     - 14
+     - 8
+   * - ``align5``
+     - 1428, 321
+     - 1
+     - 14
+     - 14
+   * - ``align6``
+     - 1588, 701
+     - 1
+     - 14
+     - 9
+   * - ``align7``
+     - 1668, 661
+     - 1
+     - 14
+     - 8
+   * - ``cfg0``
+     - 548, 161
+     - 1
+     - 14
+     - 11
+   * - ``cfg1``
+     - 648, 21
+     - 1
+     - 14
+     - 8
+   * - ``cfg2``
+     - 668, 201
+     - 1
+     - 14
+     - 11
+   * - ``cfg3``
+     - 748, 41
+     - 1
+     - 14
+     - 9
+   * - ``cfg4``
+     - 928, 41
+     - 1
+     - 14
+     - 12
+   * - ``cfg5``
+     - 1048, 101
+     - 2
+     - 27
+     - 44
+   * - ``cfg6``
+     - 1228, 61
+     - 1
+     - 14
+     - 7
+   * - ``cfg7``
+     - 1368, 221
+     - 2
+     - 27
+     - 11
+   * - ``chroma0``
+     - 1168, 981
+     - 3
+     - 40
+     - 63
+   * - ``filter0``
+     - 448, 321
+     - 2
+     - 27
+     - 33
+   * - ``filter1``
+     - 648, 381
+     - 1
+     - 14
+     - 10
+   * - ``filter2``
+     - 868, 261
+     - 1
+     - 14
+     - 10
+   * - ``filter3``
+     - 968, 341
+     - 1
+     - 14
+     - 12
+   * - ``filter4``
+     - 1008, 321
+     - 1
+     - 14
+     - 12
+   * - ``ingress0``
+     - 68, 281
+     - 1
+     - 14
+     - 8
+   * - ``ingress1``
+     - 148, 81
+     - 1
+     - 14
+     - 8
+   * - ``ingress2``
+     - 268, 301
+     - 1
+     - 14
+     - 7
+   * - ``ingress3``
+     - 328, 101
+     - 1
+     - 14
+     - 7
+   * - ``merge0``
+     - 1488, 1041
+     - 1
+     - 14
+     - 8
+   * - ``merge1``
+     - 1568, 121
+     - 1
+     - 14
+     - 7
+   * - ``merge2``
+     - 1588, 321
+     - 2
+     - 27
+     - 14
+   * - ``merge3``
+     - 1668, 1021
+     - 1
+     - 14
+     - 13
+   * - ``merge4``
+     - 1748, 301
+     - 1
+     - 14
+     - 10
+   * - ``merge5``
+     - 1748, 321
+     - 1
+     - 14
+     - 14
+   * - ``merge6``
+     - 1828, 981
+     - 2
+     - 27
+     - 11
+   * - ``merge7``
+     - 1868, 301
+     - 2
+     - 27
+     - 15
+   * - ``merge8``
+     - 1908, 941
+     - 1
+     - 14
+     - 9
+   * - ``merge9``
+     - 2008, 301
+     - 1
+     - 14
+     - 7
+   * - ``northeast0``
+     - 1708, 1201
+     - 1
+     - 14
+     - 7
+   * - ``output0``
+     - 1908, 681
+     - 1
+     - 14
+     - 10
+   * - ``recursion0``
+     - 1108, 501
+     - 1
+     - 14
+     - 8
+   * - ``recursion1``
+     - 1188, 301
+     - 3
+     - 40
+     - 23
+   * - ``window0``
+     - 48, 1101
+     - 1
+     - 14
+     - 9
+   * - ``window1``
+     - 128, 621
+     - 1
+     - 14
+     - 12
+   * - ``window10``
+     - 868, 581
+     - 1
+     - 14
+     - 12
+   * - ``window11``
+     - 908, 901
+     - 1
+     - 14
+     - 14
+   * - ``window12``
+     - 928, 741
+     - 2
+     - 27
+     - 16
+   * - ``window13``
+     - 948, 961
+     - 1
+     - 14
+     - 12
+   * - ``window14``
+     - 968, 1081
+     - 1
+     - 14
+     - 11
+   * - ``window15``
+     - 1048, 521
+     - 2
+     - 27
+     - 29
+   * - ``window2``
+     - 248, 1101
+     - 1
+     - 14
+     - 10
+   * - ``window3``
+     - 368, 641
+     - 1
+     - 14
+     - 10
+   * - ``window4``
+     - 488, 1121
+     - 1
+     - 14
+     - 9
+   * - ``window5``
+     - 568, 1101
+     - 1
+     - 14
+     - 12
+   * - ``window6``
+     - 608, 621
+     - 1
+     - 14
+     - 12
+   * - ``window7``
+     - 788, 1121
+     - 1
+     - 14
+     - 12
+   * - ``window8``
+     - 828, 381
+     - 1
+     - 14
+     - 10
+   * - ``window9``
+     - 828, 601
+     - 1
+     - 14
+     - 18
+
+.. end of generated table
+
+For the chip, release 1.2 changes the following. The abstract LEF is 1.1's,
+since spares sit inside the core and change no pin or blockage. The
+netlist holds the spares and tie cells, which an equivalence check of the
+chip sees as logic with no path to any port. Leakage rises with the added
+cells, and the timing models move only by the rerouting of neighbouring
+nets. The table compares 1.2's views with 1.1's.
+
+.. generated table: release_changes_1_2
+
+.. end of generated table
+
 Refreshing the figures
 ----------------------
 
@@ -966,4 +1379,8 @@ the output latency) are then checked against the new tables by hand.
 The table of release 1.1's changes comes from ``make views`` (which also
 writes the 1.1 views into ``build/views-1.1``) and ``make release-changes``,
 which runs ``scripts/release_changes.py`` on both views folders and both
-sign-off reports. The other tables on this page describe release 1.0.
+sign-off reports. Release 1.2's table comes the same way from ``make
+release-changes-1.2`` (views in ``build/views-1.2``), and its two spare
+tables from ``make spare-check SPARE_DOC=doc/integration.rst RUN=X``, which
+runs ``scripts/check_spares.py`` on 1.2's final database. The other tables
+on this page describe release 1.0.

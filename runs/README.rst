@@ -234,3 +234,33 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 610,366 (1.0), 624,888 (1.1)
      - :doc:`12_release_1_1`
+   * - runs O1 to O3, ECO 2 (release 1.2 spares)
+     - 78f3ef1 and edits
+     - stopped in ``make eco2``: dont_touch before connection, supply pins skipped, tie nets named as their cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`13_eco2`
+   * - runs O4 to O7, ECO 2 with the first plan
+     - 78f3ef1 to 7f7dea6
+     - GDS (O4, O7); O5 and O6 stopped on an antenna violation; spare check failed on flop coverage (151.8 um)
+     - {{O7_SETUP}}
+     - 0
+     - {{O7_HOLD}}
+     - 0
+     - {{O7_DRC}}
+     - 637,868
+     - :doc:`13_eco2`
+   * - run O8, release 1.2 development database
+     - {{O8_COMMIT}}
+     - {{O8_STAGE}}
+     - {{O8_SETUP}}
+     - 0
+     - {{O8_HOLD}}
+     - 0
+     - {{O8_DRC}}
+     - {{O8_AREA}}
+     - :doc:`13_eco2`

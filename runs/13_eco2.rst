@@ -1,0 +1,149 @@
+ECO 2: spare cells for release 1.2
+==================================
+
+Release 1.2 adds spare cells to release 1.1's final database, so that a
+later fix can be made in metal alone. It changes no function: the RTL,
+model, bench and ``INFO.REVISION`` are 1.1's, and no 1.1 cell or connection
+changes. ``make eco2`` runs ``eco/eco2.tcl`` on a copy of 1.1's final
+database, and ``signoff/pennon_hdr_eco2.toml`` signs it off against that
+database.
+
+The plan
+--------
+
+The plan was made before any spare was placed, from a query of 1.1's final
+database (``scripts/spare_query.tcl``) by ``eco/eco2_plan.py``, and is
+committed as ``eco/eco2_plan.json``. ``make eco2`` writes it again from the
+rebuilt 1.1 database and stops if it differs.
+
+- Kinds, from 1.1's own cell mix: ``sg13g2_sdfrbpq_1`` (the design's scan
+  flop, 3,750 in 1.1), ``nand2_1`` (7,134), ``nor2_1`` (2,995), ``inv_1``
+  (3,353), ``mux2_1`` (318), ``a21oi_1`` (2,167), ``o21ai_1`` (2,077),
+  ``xor2_1`` (1,506), ``xnor2_1`` (3,346) and ``buf_2`` (1,545). A set is
+  one of each, 157.9 um2.
+- Reach: every standard cell of 1.1 (40,788 cells, fillers and macros
+  left out) within 150 um of a spare of each kind, measured centre to
+  centre. Cluster centres are planned to cover every cell within 130 um,
+  which leaves 20 um for a cluster's own spread.
+- Centres: 20 um candidate points outside the SRAMs' blockages and halos,
+  with at least 1,200 um2 held only by fillers within 30 um, and a free
+  row span for a flop (16.8 um) within 10 um, on the centre's own side of
+  the recursion's fence. A greedy cover takes the candidate that covers the
+  most cells not yet covered, so centres go where the logic is densest.
+  Centres whose cells all lie within another's radius are then dropped,
+  and close pairs are merged where one candidate covers what only the pair
+  covered. This gave 56 clusters.
+- Sets: 2% of 1.1's 624,888 um2 of standard cells gives 70 sets, shared by
+  the logic area nearest each centre. Most clusters have one set, and the
+  densest two or three.
+- Ties: each cluster has its own tie-low cells, one for every eight low
+  inputs (three for a set's 23), and one tie-high cell for its flops'
+  resets. Fan-out is held to the library's limit of 8.
+- Names: ``spare_<cluster>_<kind>_<n>``, with the cluster named by the unit
+  that has the most named cells near its centre and numbered west to east
+  (``window0`` to ``window15``, ``merge0`` to ``merge9``). One cluster near
+  no unit's named cells is named by the die's corner (``northeast0``). A
+  tie net is named as its tie cell with ``_net``.
+
+.. list-table:: The plan by unit
+   :header-rows: 1
+
+   * - named
+     - clusters
+     - sets
+   * - ``window``
+     - 16
+     - 18
+   * - ``merge``
+     - 10
+     - 13
+   * - ``align``
+     - 8
+     - 10
+   * - ``cfg``
+     - 8
+     - 10
+   * - ``filter``
+     - 5
+     - 6
+   * - ``ingress``
+     - 4
+     - 4
+   * - ``recursion``
+     - 2
+     - 4
+   * - ``chroma``
+     - 1
+     - 3
+   * - ``output``, ``northeast``
+     - 1 each
+     - 1 each
+
+In all, 700 spares (70 of each kind), 210 tie-low and 56 tie-high cells:
+966 cells of 12,980 um2, 2.08% of 1.1's standard-cell area, and 266 tie
+nets.
+
+The first plan, used by runs O1 to O7, had no flop-span rule. It had 53
+clusters and 963 cells (53 tie-high cells), and the goals in
+``signoff/pennon_hdr_eco2.toml`` were set from it before the first ECO run:
+``cells_added`` at most 963, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at most 0, and ``nets_rerouted`` at most 600. That is the
+263 tie nets and, at ECO 1's rate of 1.24 neighbour nets ripped up for each
+new net, about 330 more. After run O7 the flop-span rule was added (see
+below), which gave three more clusters, and the ``cells_added`` goal was
+raised to 966, the new plan's count. The other goals stand.
+
+Runs O1 to O8: the ECO
+----------------------
+
+All ran ``make eco2`` (then ``make eco2-finish``) at 8 threads on 1.1's
+final database of run M, which has run N's SHA-256 (``34f51983...``). Each
+attempt started again from that database.
+
+- O1 stopped at once with ``ODB-0369``: the script marked each spare
+  ``dont_touch`` before connecting its inputs, and a ``dont_touch`` cell
+  refuses new connections. The mark now comes after every connection.
+- O2 was stopped by hand during extraction. Its ``global_connect`` ran
+  after the marking too and skipped every spare (``ODB-0383``), which would
+  have left their supply pins off the supply nets. ``global_connect`` now
+  runs before the marking.
+- O3 routed the tie nets with no violation, but extraction stopped make:
+  248 of the 263 tie nets read as open. Each net had the name of its tie
+  cell, so the SPEF's internal nodes (``spare_cfg1_tielo_5:72``) read as
+  pins of that cell (``STA-1652``). Tie nets are now named with ``_net``
+  appended.
+- O4 built the whole ECO and GDS. ``frozen`` and ``structure`` passed on
+  it (``netlist``, ``clock_tree`` and ``placement`` 0 changes, 963 cells
+  added, 483 nets rerouted), but the spare check failed on coverage. One
+  cell in the recursion's fence, at (1210.1, 470.6) um, was 151.8 um from
+  the nearest spare flop. The flops had landed up to 65 um from their
+  cluster's centre (``spare_filter0_sdfrbpq_1``), while the other kinds
+  were within 140.2 um of every cell. The sign-off started on O4 was
+  stopped.
+- O5 placed each cluster's flops first. Detailed routing ended clean, but
+  ``check_antennas`` found one violation, on ``out_data[16]``, a 1.1 net
+  that the router had moved off a spare's pins (Metal3 area ratio 338
+  against 200). The script stopped, as it should.
+- O6 ran ``repair_antennas -jumper_only`` and the detailed router again.
+  The router kept the net's wires, so the violation stayed.
+- O7 also removes the violating net's wires before routing again. The net
+  came back clean, and the ECO finished: 0 violations, 0 antenna
+  violations, no open net. The spare check still failed on the same cell
+  (151.8 um from a flop), since the flops had not moved: no free span
+  long enough for a flop lay nearer the centres. The whole sign-off of O7
+  is below.
+- O8 is O7's script with the second plan, whose centres have room for a
+  flop within 10 um.
+
+The spare check was also run on 1.1's own database, as a bad input, with
+the plan of O1. It failed as it should::
+
+    FAIL counts: 975
+        spare_align0_a21oi_0 of the plan is missing
+    ok   placement
+    ok   inputs on ties
+    ok   outputs open
+    ok   off the clock tree
+    FAIL coverage within 150 um: 10
+        sdfrbpq: a cell at (112.3, 35.9) um is inf um from the nearest
+    spare check: FAIL (counts, coverage within 150 um)

@@ -18,13 +18,28 @@ placement of the 1.0 database.
 
 ## Status
 
+Release 1.2 is in progress. It adds 700 spare cells in 56 clusters, with
+their own tie cells, to release 1.1's final database, so that a later fix
+can be made in metal alone (`make eco2`, `runs/13_eco2.rst`). Its function,
+RTL and bench are 1.1's, and no 1.1 cell or connection changes. The spare
+kinds, clusters and their use are in `doc/integration.rst`.
+
+Release 1.2 is **open**. Run O8 built the development database of 1.2 from 1.1's, and
+its spares passed the project's spare check (`make spare-check`): every
+standard cell lies within 139.3 um of a spare of each kind. On run O7's
+database, from the first plan, every sign-off check that finished passed,
+LVS, `frozen`, `equiv`, `rtl` and timing among them. Its DRC was stopped
+unfinished. Still to do: the whole sign-off of O8, `signoff run --release`
+on it, one clean `make signoff` of one commit that builds and signs off all
+three releases, and the 1.2 views.
+
 The current release is 1.1, which adds a black level for each Bayer phase
 (`PHASE_LEVELS0`, `PHASE_LEVELS1` and `INFO.REVISION`, see
 `doc/interface.rst`). It is made as an ECO on release 1.0's final database
 (`make eco1`, `runs/11_eco1.rst`), with the outline, pins, macros and clock
 trunks left where 1.0 has them.
 
-Both releases are **signed off**. Release 1.1 is commit 0150b1f. One
+Releases 1.0 and 1.1 are **signed off**. Release 1.1 is commit 0150b1f. One
 uninterrupted `make signoff NUM_CORES=8` from a clean clone of that commit
 (run N, `runs/12_release_1_1.rst`) built 1.0, then the ECO, and gave
 
@@ -33,15 +48,34 @@ uninterrupted `make signoff NUM_CORES=8` from a clean clone of that commit
 
 and the project's own scripts passed on both databases. `signoff run
 --release` then gave SIGNOFF PASS on both. 1.0's database came out bit for
-bit as run I's, and the ECO's as run M's. The commits after 0150b1f change only
-the README, `runs/`, `doc/integration.rst`'s labels and CI's install script.
+bit as run I's, and the ECO's as run M's. At later commits `make signoff`
+builds all three releases, so 0150b1f is the commit that rebuilds 1.1 alone.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
+| 1.2 | not released | O8 (`runs/13_eco2.rst`) | not signed off |
 
 Releases are named by commit. The repository holds no tags.
+
+### Release 1.2 targets
+
+The spare targets, from run O8's database and `make spare-check`:
+
+| target | goal | 1.2 (run O8) |
+|---|---|---|
+| spare area | 1.5 to 2.5% of 1.1's standard-cell area | 12,980 um2, 2.08% of 624,888 um2 |
+| reach | every standard cell within 150 um of a spare of each kind | farthest 139.3 um (`buf_2`) |
+| kinds | flop, NAND2, NOR2, inverter, 2:1 mux, `a21oi`, `o21ai`, XOR2, buffer | these ten, with XNOR2, 70 of each |
+| ties | every spare input on a tie of its own cluster, at most 8 loads a tie | pass; 210 tie-low, 56 tie-high |
+| outputs, clock tree, scan | outputs open, off the clock tree and the chains | pass |
+
+![Release 1.2 with its spare clusters highlighted](doc/figures/layout_1_2_spares.png)
+
+Release 1.2's layout with the spare clusters highlighted.
+`doc/figures/layout_1_1_eco1.png` shows release 1.1 with the 721 cells that
+ECO 1 added to 1.0 highlighted (653 logic cells and 68 antenna diodes).
 
 ### Release 1.1 targets
 
@@ -112,7 +146,7 @@ synthesis through placement with its constraint and floorplan checks, and
 patched copy of the sources (`make eco1-source`), and runs its model tests,
 `signoff run signoff/pennon_hdr_eco1.toml --only
 lock,design,bench,coverage,mutants` and the four-state simulation on the 1.1
-RTL.
+RTL. For 1.2 it runs `signoff run signoff/pennon_hdr_eco2.toml --only lock`.
 
 Other targets: `make model` regenerates the 1.0 test cases from the
 reference model; `make synth`, `floorplan`, `place`, `cts`, `route` and
@@ -120,19 +154,22 @@ reference model; `make synth`, `floorplan`, `place`, `cts`, `route` and
 and `routed-timing-report` report timing with the recursion group on its
 own; `make clock-tree-report` measures insertion and skew; `make scan-sim`
 flushes the scan chains; `make views RUN=NAME` writes and checks the hand-off
-views of both releases in `build/views` and `build/views-1.1`, and `make
-integration-tables` and `make release-changes` then regenerate the tables of
+views of the three releases in `build/views`, `build/views-1.1` and
+`build/views-1.2`, and `make integration-tables`, `make release-changes` and
+`make release-changes-1.2` then regenerate the tables of
 `doc/integration.rst`; `make timing-excerpts` writes worst-path reports; and
-`make signoff` builds 1.0, signs it off beside the 1.1 ECO, and runs the
-project's own scripts on both databases. Flat timing across a hierarchy does
+`make signoff` builds 1.0, signs it off beside ECO 1, signs off 1.1
+beside ECO 2 and signs off 1.2, running the project's own scripts on all
+three databases. Flat timing across a hierarchy does
 not apply, since the block is one level.
 
-Two steps are called ECO, and they are different:
+Three steps are called ECO, and they are different:
 
 | target | what it is | script |
 |---|---|---|
 | `make eco` | the three repair rounds on 1.0's routed database, part of 1.0's own flow | `flow/eco.tcl` |
 | `make eco1` | ECO 1, the functional change of release 1.1 on 1.0's final database, followed by the same repair rounds | `eco/eco1.tcl` |
+| `make eco2` | ECO 2, release 1.2's spare cells on 1.1's final database, with no repair round | `eco/eco2.tcl` |
 
 `make eco1-source` applies the patches in `eco/1.1/` to a copy of the RTL,
 model and bench in `build/eco1/src` and regenerates the cases there;
@@ -140,6 +177,12 @@ model and bench in `build/eco1/src` and regenerates the cases there;
 check); `make eco1` maps the gate-level patch `eco/eco1_patch.sv` and runs
 the ECO; `make eco1-finish` writes its GDS; and `make signoff-1.1` signs it
 off with `signoff/pennon_hdr_eco1.toml`. `make signoff-1.0` is 1.0's part.
+`make eco2-plan` writes the spare plan `eco/eco2_plan.json` from 1.1's
+database (`make eco2` writes it again and stops if it differs), `make eco2`
+and `make eco2-finish` build 1.2, `make spare-check` checks its spares
+against the plan, `make signoff-1.2` signs it off with
+`signoff/pennon_hdr_eco2.toml`, and `make eco-figures` draws the two layout
+pictures with ECO 1's cells and 1.2's spares highlighted.
 
 ## Tools
 
@@ -157,10 +200,10 @@ off with `signoff/pennon_hdr_eco1.toml`. `make signoff-1.0` is 1.0's part.
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `pennon_hdr` |
 | `tb/`, `tests/` | the top-level bench and its generated cases |
 | `model/` | the bit-exact reference model and the case generator |
-| `eco/` | release 1.1: source patches, the gate-level patch and the ECO scripts |
+| `eco/` | release 1.1: source patches, the gate-level patch and the ECO scripts; release 1.2: the spare plan and its ECO |
 | `constraints/` | one SDC per mode, and the flow's SDC |
 | `flow/` | flow settings, Tcl hooks by stage, the floorplan generator |
-| `signoff/` | the sign-off configurations of both releases, the locked limits, open items |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits, open items |
 | `scripts/` | own checks: floorplan and scan, four-state, CI; hand-off views and their checks |
 | `doc/` | specification, interface, integration notes, plan review |
 | `runs/` | run table, records and worst-path excerpts |
