@@ -247,20 +247,20 @@ is standard-cell area without the six macros (900,614 um2).
    * - runs O4 to O7, ECO 2 with the first plan
      - 78f3ef1 to 7f7dea6
      - GDS (O4, O7); O5 and O6 stopped on an antenna violation; spare check failed on flop coverage (151.8 um)
-     - {{O7_SETUP}}
+     - passed (figures lost when the run was stopped)
      - 0
-     - {{O7_HOLD}}
+     - passed
      - 0
-     - {{O7_DRC}}
-     - 637,868
+     - stopped unfinished
+     - 637,847
      - :doc:`13_eco2`
    * - run O8, release 1.2 development database
-     - {{O8_COMMIT}}
-     - {{O8_STAGE}}
-     - {{O8_SETUP}}
+     - abafdee
+     - GDS, spare check passed; whole sign-off started 16:22 UTC
+     -
      - 0
-     - {{O8_HOLD}}
+     -
      - 0
-     - {{O8_DRC}}
-     - {{O8_AREA}}
+     -
+     - 637,869
      - :doc:`13_eco2`
