@@ -355,12 +355,16 @@ def check_scan(block, settings):
         if match:
             ports[(match.group(1), int(match.group(2)))] = bterm
     scan_flops = {}
+    spares = {}
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isSequential() or master.isBlock():
             continue
-        if master.findMTerm("SCD") is not None:
+        # Release 1.2's spare flops stay out of the chains, so they are counted apart.
+        if inst.getName().startswith("spare_"):
+            spares[inst.getId()] = inst
+        elif master.findMTerm("SCD") is not None:
             scan_flops[inst.getId()] = inst
         elif not (master.getName() == "sg13g2_slgcp_1" or inst.getName().startswith("scan_lockup")):
             plain.append(inst.getName())
@@ -427,6 +431,9 @@ def check_scan(block, settings):
         check(len(lengths) == chains and max(lengths) - min(lengths) <= 1,
               f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops (want {chains}, within one)")
     check(len(seen) == len(scan_flops), f"chains hold {len(seen)} of {len(scan_flops)} scan flops")
+    if spares:
+        chained = [spares[key].getName() for key in seen if key in spares]
+        check(not chained, f"{len(spares)} spare flops, {len(chained)} of them in a chain {chained[:3]}")
 
 
 def main():
