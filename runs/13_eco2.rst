@@ -147,3 +147,127 @@ the plan of O1. It failed as it should::
     FAIL coverage within 150 um: 10
         sdfrbpq: a cell at (112.3, 35.9) um is inf um from the nearest
     spare check: FAIL (counts, coverage within 150 um)
+
+Run O8: the development database of release 1.2
+------------------------------------------------
+
+Run O8 is ``make eco2-finish`` at commit abafdee, in a clone of that commit
+with a copy of the development build folder (1.0's and 1.1's databases of
+runs I and M). The ECO printed::
+
+    [INFO FLW-1203] 966 spare and tie cells placed in 56 clusters; 3745 fillers gave way.
+    [INFO FLW-1208] Antenna round 0: out_data\[16\] routed again.
+
+Detailed routing ended with 0 violations, ``check_antennas`` with 0 after
+the one round, and extraction found no open net. ``make spare-check`` on
+the final database passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+     - area (um2)
+     - farthest cell (um)
+   * - sdfrbpq
+     - ``sg13g2_sdfrbpq_1``
+     - 70
+     - 4,445.3
+     - 132.9
+   * - nand2
+     - ``sg13g2_nand2_1``
+     - 70
+     - 508.0
+     - 136.2
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 70
+     - 508.0
+     - 136.3
+   * - inv
+     - ``sg13g2_inv_1``
+     - 70
+     - 381.0
+     - 132.6
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 70
+     - 1,270.1
+     - 136.7
+   * - a21oi
+     - ``sg13g2_a21oi_1``
+     - 70
+     - 635.0
+     - 134.6
+   * - o21ai
+     - ``sg13g2_o21ai_1``
+     - 70
+     - 635.0
+     - 135.7
+   * - xor2
+     - ``sg13g2_xor2_1``
+     - 70
+     - 1,016.1
+     - 138.0
+   * - xnor2
+     - ``sg13g2_xnor2_1``
+     - 70
+     - 1,016.1
+     - 134.1
+   * - buf
+     - ``sg13g2_buf_2``
+     - 70
+     - 635.0
+     - 139.3
+   * - tielo, tiehi
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 210, 56
+     - 1,930.5
+     -
+
+Every input is on a tie of its own cluster and no tie drives more than
+eight. Every output is open, and no spare shares a net with the design.
+A few clusters sit at the die's edge beside lone port buffers, because the
+reach rule covers every standard cell.
+
+The project's own scripts on O8's database, with sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - 1.1 (run N)
+     - 1.2 (run O8)
+   * - ``make clock-tree-report``, pix_clk at slow
+     - 1.963 to 2.550 ns, skew 0.587 ns
+     - 1.963 to 2.551 ns, skew 0.588 ns
+   * - the same at fast
+     - 0.873 to 1.243 ns, skew 0.370 ns
+     - 0.873 to 1.243 ns, skew 0.370 ns
+   * - SRAM clock pins ahead of the registers' mean, slow
+     - 0.459 to 0.557 ns
+     - 0.460 to 0.557 ns
+   * - cfg_clk registers at slow
+     - 405, 1.661 to 2.222 ns
+     - 405, 1.661 to 2.222 ns
+   * - ``make routed-timing-report``
+     - ``alias_recursion slack 1.231 ns``
+     - ``alias_recursion slack 1.241 ns``
+   * - ``scripts/check_floorplan.py``
+     - 0 failed; 8 chains of 476 to 477 flops
+     - 0 failed; 8 chains of 476 to 477 flops, 70 spare flops in none
+   * - ``make scan-sim`` on the final netlist
+     - ``scan shift PASS: 8 chains, 3812 flops``
+     - ``scan shift PASS: 8 chains, 3812 flops``
+
+The first run of ``scripts/check_floorplan.py`` on O8 failed with ``chains
+hold 3812 of 3882 scan flops``, since it counted the 70 spare flops as scan
+flops that a chain should hold. The check now counts them apart and fails
+if any of them is in a chain. It was seen to fail on a copy of O8's
+database with ``spare_align0_sdfrbpq_0`` stitched into chain 0 by hand::
+
+    FAIL  8 chains of 476 to 478 flops (want 8, within one)
+    FAIL  chains hold 3813 of 3812 scan flops
+    FAIL  70 spare flops, 1 of them in a chain ['spare_align0_sdfrbpq_0']
+    check_floorplan: 3 failed
