@@ -271,3 +271,17 @@ database with ``spare_align0_sdfrbpq_0`` stitched into chain 0 by hand::
     FAIL  chains hold 3813 of 3812 scan flops
     FAIL  70 spare flops, 1 of them in a chain ['spare_align0_sdfrbpq_0']
     check_floorplan: 3 failed
+
+Run O8's sign-off
+-----------------
+
+``make signoff-1.2 NUM_CORES=8 SIGNOFF_ECO2_ARGS=--record`` started at
+16:22 UTC on O8's database, with the floorplan check of the commit after
+abafdee. Every check but DRC passed, among them ``frozen`` (``netlist``,
+``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``
+unchanged but for the ``spare_*`` names), ``equiv`` against 1.1's
+synthesis, ``rtl`` against the 1.1 RTL, ``gatesim``, ``structure``,
+``crossings``, LVS, antenna, ``slack`` in both modes at three corners,
+power and IR drop. DRC with the kit's extra rules was still running at
+18:17 UTC. Run O7's sign-off, on the first plan's database, had passed the
+same checks before it was stopped.
