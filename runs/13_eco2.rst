@@ -277,11 +277,11 @@ Run O8's sign-off
 
 ``make signoff-1.2 NUM_CORES=8 SIGNOFF_ECO2_ARGS=--record`` started at
 16:22 UTC on O8's database, with the floorplan check of the commit after
-abafdee. Every check but DRC passed, among them ``frozen`` (``netlist``,
+abafdee. The 28 checks that had reported by 18:17 UTC passed, among them ``frozen`` (``netlist``,
 ``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``
 unchanged but for the ``spare_*`` names), ``equiv`` against 1.1's
 synthesis, ``rtl`` against the 1.1 RTL, ``gatesim``, ``structure``,
 ``crossings``, LVS, antenna, ``slack`` in both modes at three corners,
-power and IR drop. DRC with the kit's extra rules was still running at
-18:17 UTC. Run O7's sign-off, on the first plan's database, had passed the
+power and IR drop. DRC with the kit's extra rules was still running then,
+and ``goals`` and ``record`` report after it. Run O7's sign-off, on the first plan's database, had passed the
 same checks before it was stopped.
