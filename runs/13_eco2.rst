@@ -277,7 +277,7 @@ Run O8's sign-off
 
 ``make signoff-1.2 NUM_CORES=8 SIGNOFF_ECO2_ARGS=--record`` started at
 16:22 UTC on O8's database, with the floorplan check of the commit after
-abafdee. The 28 checks that had reported by 18:17 UTC passed, among them ``frozen`` (``netlist``,
+abafdee. The 30 checks that had reported by 18:17 UTC passed, among them ``frozen`` (``netlist``,
 ``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``
 unchanged but for the ``spare_*`` names), ``equiv`` against 1.1's
 synthesis, ``rtl`` against the 1.1 RTL, ``gatesim``, ``structure``,
