@@ -1353,6 +1353,52 @@ nets. The table compares 1.2's views with 1.1's.
 
 .. generated table: release_changes_1_2
 
+.. list-table:: Release 1.2 against 1.1: views of run O8 (commit abafdee) against run N (commit 0150b1f)
+   :header-rows: 1
+
+   * - view or figure
+     - largest change
+     - where
+   * - LEF abstract (outline, pins, blockages)
+     - unchanged
+     -
+   * - setup and hold of the inputs, slow_1p08V_125C
+     - +0.030 ns
+     - ``s_axil_araddr[3]``
+   * - clock to output, slow_1p08V_125C
+     - +0.003 ns
+     - ``s_axil_arready``
+   * - clock tree path, slow_1p08V_125C
+     - +0.000 ns
+     - ``pix_clk``
+   * - setup and hold of the inputs, typ_1p20V_25C
+     - -0.015 ns
+     - ``s_axil_arvalid``
+   * - clock to output, typ_1p20V_25C
+     - +0.002 ns
+     - ``s_axil_arready``
+   * - clock tree path, typ_1p20V_25C
+     - +0.000 ns
+     - ``pix_clk``
+   * - setup and hold of the inputs, fast_1p32V_m40C
+     - +0.007 ns
+     - ``s_axil_wstrb[1]``
+   * - clock to output, fast_1p32V_m40C
+     - +0.001 ns
+     - ``s_axil_arready``
+   * - clock tree path, fast_1p32V_m40C
+     - +0.000 ns
+     - ``pix_clk``
+   * - power on the workload
+     - 39.60 mW to 39.61 mW
+     -
+   * - leakage power
+     - 11.27 uW to 11.41 uW
+     -
+   * - static IR drop
+     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
+     -
+
 .. end of generated table
 
 Refreshing the figures

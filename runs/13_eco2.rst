@@ -275,13 +275,76 @@ database with ``spare_align0_sdfrbpq_0`` stitched into chain 0 by hand::
 Run O8's sign-off
 -----------------
 
-``make signoff-1.2 NUM_CORES=8 SIGNOFF_ECO2_ARGS=--record`` started at
-16:22 UTC on O8's database, with the floorplan check of the commit after
-abafdee. The 30 checks that had reported by 18:17 UTC passed, among them ``frozen`` (``netlist``,
-``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``
-unchanged but for the ``spare_*`` names), ``equiv`` against 1.1's
-synthesis, ``rtl`` against the 1.1 RTL, ``gatesim``, ``structure``,
-``crossings``, LVS, antenna, ``slack`` in both modes at three corners,
-power and IR drop. DRC with the kit's extra rules was still running then,
-and ``goals`` and ``record`` report after it. Run O7's sign-off, on the first plan's database, had passed the
-same checks before it was stopped.
+``make signoff-1.2 NUM_CORES=8 SIGNOFF_ECO2_ARGS=--record`` ran from 16:22
+to 18:27 UTC on O8's database, with the floorplan check of the commit after
+abafdee. It ended with status 0, and the sign-off verdict was::
+
+    SIGNOFF PASS pennon_hdr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``record`` wrote the 15 figures of the 1.2 rows of ``runs/signoff.csv``.
+DRC with the kit's extra rules took 6,899 s and found no marker. ``frozen``
+kept ``netlist``, ``clock_tree``, ``placement``, ``pins``, ``pin_order``
+and ``outline`` unchanged but for the ``spare_*`` names, and the goals gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run O8
+     - goal
+   * - cells added
+     - 966
+     - at most 966
+   * - cells removed, resized, moved
+     - 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     - 481
+     - at most 600
+
+What the spares cost against 1.1 (run N's sign-off figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - setup, func, slow / typical / fast
+     - +0.4218 / +1.9390 / +2.6884 ns
+     - +0.4218 / +1.9384 / +2.6880 ns
+   * - hold, func, fast / typical / slow
+     - +0.1011 / +0.1709 / +0.2799 ns
+     - +0.1011 / +0.1709 / +0.2799 ns
+   * - setup, shift, slow
+     - +10.3745 ns
+     - +10.3743 ns
+   * - clock skew (sign-off), insertion mean at slow
+     - 0.5594 ns, 2.0816 ns
+     - 0.5599 ns, 2.0817 ns
+   * - port-register skew, clock-pin slew at typical
+     - 0.335 ns, 83.7 ps
+     - 0.335 ns, 83.7 ps
+   * - power on the workload, leakage
+     - 39.60 mW, 11.27 uW
+     - 39.61 mW, 11.41 uW
+   * - IR drop, DRC markers
+     - 0.167%, 0
+     - 0.167%, 0
+   * - cell area, placed cells
+     - 624,888 um2, 40,788
+     - 637,869 um2, 41,754
+
+The timing views move by at most 30 ps (``s_axil_araddr[3]`` setup at
+slow), and the abstract LEF is unchanged (``make views-1.2 RUN=O8``, whose
+LEF, Liberty and hand-off SDC checks found 0 problems). The 1.2 excerpts in
+``runs/excerpts/1.2`` have 1.1's worst func and shift paths.
+
+Not checked yet
+---------------
+
+- One uninterrupted ``make signoff`` of one commit that builds 1.0, 1.1
+  and 1.2 from an empty build folder, with ``record`` comparing all three
+  designs' figures with ``runs/signoff.csv``.
+- ``signoff run --release`` on a 1.2 database of such a run.
+- That ``make eco2`` repeats bit for bit at 8 threads. O8 ran once.

@@ -256,7 +256,7 @@ is standard-cell area without the six macros (900,614 um2).
      - :doc:`13_eco2`
    * - run O8, release 1.2 development database
      - abafdee
-     - GDS, spare check passed; whole sign-off started 16:22 UTC
+     - GDS, whole sign-off, SIGNOFF PASS (``make signoff-1.2``)
      -
      - 0
      -

@@ -29,3 +29,18 @@ pennon_hdr_eco1,setup_slack_ns,0.421831
 pennon_hdr_eco1,synth_cells,40894
 pennon_hdr_eco1,timed_endpoints,16674
 pennon_hdr_eco1,wire_length_um,2.39224e+06
+pennon_hdr_eco2,bench_cycles,41649
+pennon_hdr_eco2,bench_pixels_per_cycle,1
+pennon_hdr_eco2,cell_area_um2,637869
+pennon_hdr_eco2,core_area_um2,2.70012e+06
+pennon_hdr_eco2,die_area_um2,2.79803e+06
+pennon_hdr_eco2,excepted_endpoints,2320
+pennon_hdr_eco2,exceptions,12
+pennon_hdr_eco2,hold_slack_ns,0.101053
+pennon_hdr_eco2,max_delays_ns,28.695
+pennon_hdr_eco2,period_ns,8.695
+pennon_hdr_eco2,power_mw,39.6089
+pennon_hdr_eco2,setup_slack_ns,0.42176
+pennon_hdr_eco2,synth_cells,40894
+pennon_hdr_eco2,timed_endpoints,16674
+pennon_hdr_eco2,wire_length_um,2.40149e+06

@@ -24,14 +24,17 @@ can be made in metal alone (`make eco2`, `runs/13_eco2.rst`). Its function,
 RTL and bench are 1.1's, and no 1.1 cell or connection changes. The spare
 kinds, clusters and their use are in `doc/integration.rst`.
 
-Release 1.2 is **open**. Run O8 built the development database of 1.2 from 1.1's, and
-its spares passed the project's spare check (`make spare-check`): every
-standard cell lies within 139.3 um of a spare of each kind. On run O7's
-database, from the first plan, every sign-off check that finished passed,
-LVS, `frozen`, `equiv`, `rtl` and timing among them. Its DRC was stopped
-unfinished. Still to do: the whole sign-off of O8, `signoff run --release`
-on it, one clean `make signoff` of one commit that builds and signs off all
-three releases, and the 1.2 views.
+Release 1.2 is **open**. Run O8 built its development database at commit
+abafdee (with the floorplan check of the next commit), and its whole
+sign-off gave
+
+    SIGNOFF PASS pennon_hdr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the project's own scripts passing (`make signoff-1.2`, status 0).
+`record` is not applicable there because that run wrote the 1.2 rows of
+`runs/signoff.csv`. Still to do: one clean `make signoff` of one commit that
+builds and signs off all three releases, and `signoff run --release` on its
+1.2 database. Until then 1.2 is not released.
 
 The current release is 1.1, which adds a black level for each Bayer phase
 (`PHASE_LEVELS0`, `PHASE_LEVELS1` and `INFO.REVISION`, see
@@ -55,21 +58,31 @@ builds all three releases, so 0150b1f is the commit that rebuilds 1.1 alone.
 |---|---|---|---|
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
-| 1.2 | not released | O8 (`runs/13_eco2.rst`) | not signed off |
+| 1.2 | not released | O8 (`runs/13_eco2.rst`), development database | SIGNOFF PASS for `pennon_hdr_eco2` in `make signoff-1.2`; clean `make signoff` and `--release` not yet run |
 
 Releases are named by commit. The repository holds no tags.
 
 ### Release 1.2 targets
 
-The spare targets, from run O8's database and `make spare-check`:
+Figures of run O8 against 1.1's (run N). Sign-off figures come from
+`signoff run signoff/pennon_hdr_eco2.toml` in `make signoff-1.2`, spare
+figures from `make spare-check`.
 
-| target | goal | 1.2 (run O8) |
-|---|---|---|
-| spare area | 1.5 to 2.5% of 1.1's standard-cell area | 12,980 um2, 2.08% of 624,888 um2 |
-| reach | every standard cell within 150 um of a spare of each kind | farthest 139.3 um (`buf_2`) |
-| kinds | flop, NAND2, NOR2, inverter, 2:1 mux, `a21oi`, `o21ai`, XOR2, buffer | these ten, with XNOR2, 70 of each |
-| ties | every spare input on a tie of its own cluster, at most 8 loads a tie | pass; 210 tie-low, 56 tie-high |
-| outputs, clock tree, scan | outputs open, off the clock tree and the chains | pass |
+| target | limit | 1.2 (run O8) | 1.1 (run N) | source |
+|---|---|---|---|---|
+| spare area | 1.5 to 2.5% of 1.1's cell area | 12,980 um2 (2.08%) in 56 clusters | none | `make spare-check` |
+| reach | every cell within 150 um of each kind | farthest 139.3 um (`buf_2`) | | `make spare-check` |
+| ties, outputs, clock tree, chains | inputs on own ties (8 loads at most), outputs open, off tree and chains | pass | | `make spare-check`, `check_floorplan.py` |
+| pix_clk setup | slack 0 or more | +0.422 ns (func, slow) | +0.422 ns | sign-off |
+| `alias_recursion` path group, slow | positive slack | +1.241 ns | +1.231 ns | `make routed-timing-report` |
+| hold | 0 ns or more | +0.101 ns (fast), +0.280 ns (slow) | the same | sign-off |
+| skew across pix_clk flops | at most 0.6 ns | 0.588 ns (sign-off's 0.560 ns) | 0.587 ns (0.559 ns) | `make clock-tree-report` |
+| port-register skew, clock-pin slew | sign-off's bars | 0.335 ns; 83.7 ps | the same | sign-off |
+| power, leakage | | 39.61 mW, 11.41 uW | 39.60 mW, 11.27 uW | sign-off |
+| static IR drop | 3% per rail | 0.167% | 0.167% | sign-off |
+| DRC, LVS, antenna | clean | 0 markers (extra rules), clean, clean | the same | sign-off |
+| ECO frozen | no 1.1 cell or connection changes | pass; 966 added, 0 removed, 0 resized, 0 moved, 481 nets rerouted | | sign-off `frozen`, goals |
+| scan | 8 chains, shift passes | 8 chains of 476 to 477, shift passes | the same | `make scan-sim` |
 
 ![Release 1.2 with its spare clusters highlighted](doc/figures/layout_1_2_spares.png)
 
