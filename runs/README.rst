@@ -257,10 +257,10 @@ is standard-cell area without the six macros (900,614 um2).
    * - run O8, release 1.2 development database
      - abafdee
      - GDS, whole sign-off, SIGNOFF PASS (``make signoff-1.2``)
-     -
+     - +0.422 (sign-off)
      - 0
-     -
+     - +0.101 at fast, +0.280 at slow
      - 0
-     -
+     - 0
      - 637,869
      - :doc:`13_eco2`
