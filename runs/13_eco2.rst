@@ -346,5 +346,9 @@ Not checked yet
 - One uninterrupted ``make signoff`` of one commit that builds 1.0, 1.1
   and 1.2 from an empty build folder, with ``record`` comparing all three
   designs' figures with ``runs/signoff.csv``.
-- ``signoff run --release`` on a 1.2 database of such a run.
+- ``signoff run --release`` on a 1.2 database of such a run. On O8's
+  database, ``signoff run signoff/pennon_hdr_eco2.toml -j 8 --release``
+  ran from 18:28 to 18:50 UTC and gave ``SIGNOFF PASS pennon_hdr_eco2: 31
+  passed; not applicable: rebuilt, levels, faults``, with ``record`` 17 of
+  17 against the rows that O8's sign-off wrote.
 - That ``make eco2`` repeats bit for bit at 8 threads. O8 ran once.

@@ -34,7 +34,8 @@ with the project's own scripts passing (`make signoff-1.2`, status 0).
 `record` is not applicable there because that run wrote the 1.2 rows of
 `runs/signoff.csv`. Still to do: one clean `make signoff` of one commit that
 builds and signs off all three releases, and `signoff run --release` on its
-1.2 database. Until then 1.2 is not released.
+1.2 database. On O8's database `--release` already gave SIGNOFF PASS (31
+passed). Until the clean run, 1.2 is not released.
 
 The current release is 1.1, which adds a black level for each Bayer phase
 (`PHASE_LEVELS0`, `PHASE_LEVELS1` and `INFO.REVISION`, see
