@@ -340,8 +340,12 @@ slow), and the abstract LEF is unchanged (``make views-1.2 RUN=O8``, whose
 LEF, Liberty and hand-off SDC checks found 0 problems). The 1.2 excerpts in
 ``runs/excerpts/1.2`` have 1.1's worst func and shift paths.
 
-Not checked yet
----------------
+Not checked in these runs
+-------------------------
+
+Run P (``runs/14_release_1_2.rst``) has since done all three items below:
+a clean ``make signoff`` of commit 18929cb, ``signoff run --release`` on
+its 1.2 database, and a final database with O8's SHA-256.
 
 - One uninterrupted ``make signoff`` of one commit that builds 1.0, 1.1
   and 1.2 from an empty build folder, with ``record`` comparing all three

@@ -6,7 +6,10 @@ One row per run that decided something. Runs J to M are the ECO of release
 ``signoff.csv`` are run M's. ``signoff.csv`` holds the main
 figures of run H, written by ``make signoff SIGNOFF_ARGS=--record``. Run I,
 the 1.0 release run, compared its figures with the file and matched all 17.
-Run N, the 1.1 release run, compared both designs' figures with it. Timing is at the slow corner
+Run N, the 1.1 release run, compared both designs' figures with it. Runs O1 to O8 are
+ECO 2 (release 1.2's spares) on 1.1's final database, and the ``pennon_hdr_eco2`` rows are
+run O8's. Run P, the 1.2 release run, compared all three designs' figures with the file
+and matched 17 of 17 on each. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -264,3 +267,13 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 637,869
      - :doc:`13_eco2`
+   * - run P, release 1.2: clean ``make signoff`` of all three releases, then ``signoff run --release`` on 1.2
+     - 18929cb (release 1.2)
+     - three GDS, three whole sign-offs, SIGNOFF PASS for ``pennon_hdr``, ``pennon_hdr_eco1`` and ``pennon_hdr_eco2``
+     - +0.363 (1.0), +0.422 (1.1), +0.422 (1.2), sign-off
+     - 0
+     - 1.0: +0.098 at fast, +0.247 at slow; 1.1 and 1.2: +0.101, +0.280
+     - 0
+     - 0
+     - 610,366 (1.0), 624,888 (1.1), 637,869 (1.2)
+     - :doc:`14_release_1_2`
