@@ -958,7 +958,7 @@ each drives a net of its own name with ``_net`` appended.
 
 .. generated table: spare_kinds
 
-.. list-table:: Spare kinds of release 1.2 (run O8), farthest standard cell from a spare of the kind
+.. list-table:: Spare kinds of release 1.2 (run P), farthest standard cell from a spare of the kind
    :header-rows: 1
 
    * - kind
@@ -1053,7 +1053,7 @@ cluster list below gives each cluster's centre and its sets.
 
 .. generated table: spare_clusters
 
-.. list-table:: Spare clusters of release 1.2 (run O8): centre, sets, cells, and the farthest cell from the centre
+.. list-table:: Spare clusters of release 1.2 (run P): centre, sets, cells, and the farthest cell from the centre
    :header-rows: 1
 
    * - cluster
@@ -1353,7 +1353,7 @@ nets. The table compares 1.2's views with 1.1's.
 
 .. generated table: release_changes_1_2
 
-.. list-table:: Release 1.2 against 1.1: views of run O8 (commit abafdee) against run N (commit 0150b1f)
+.. list-table:: Release 1.2 against 1.1: views of run P (commit 18929cb) against run P (commit 18929cb)
    :header-rows: 1
 
    * - view or figure

@@ -18,58 +18,55 @@ placement of the 1.0 database.
 
 ## Status
 
-Release 1.2 is in progress. It adds 700 spare cells in 56 clusters, with
-their own tie cells, to release 1.1's final database, so that a later fix
-can be made in metal alone (`make eco2`, `runs/13_eco2.rst`). Its function,
-RTL and bench are 1.1's, and no 1.1 cell or connection changes. The spare
-kinds, clusters and their use are in `doc/integration.rst`.
+Release 1.2 is the current release. It adds 700 spare cells in 56
+clusters, with their own tie cells, to release 1.1's final database, so
+that a later fix can be made in metal alone (`make eco2`,
+`runs/13_eco2.rst`). Its function, RTL and bench are 1.1's, and no 1.1
+cell or connection changes. The spare kinds, clusters and their use are in
+`doc/integration.rst`.
 
-Release 1.2 is **open**. Run O8 built its development database at commit
-abafdee (with the floorplan check of the next commit), and its whole
-sign-off gave
-
-    SIGNOFF PASS pennon_hdr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
-
-with the project's own scripts passing (`make signoff-1.2`, status 0).
-`record` is not applicable there because that run wrote the 1.2 rows of
-`runs/signoff.csv`. Still to do: one clean `make signoff` of one commit that
-builds and signs off all three releases, and `signoff run --release` on its
-1.2 database. On O8's database `--release` already gave SIGNOFF PASS (31
-passed). Until the clean run, 1.2 is not released.
-
-The current release is 1.1, which adds a black level for each Bayer phase
-(`PHASE_LEVELS0`, `PHASE_LEVELS1` and `INFO.REVISION`, see
-`doc/interface.rst`). It is made as an ECO on release 1.0's final database
-(`make eco1`, `runs/11_eco1.rst`), with the outline, pins, macros and clock
-trunks left where 1.0 has them.
-
-Releases 1.0 and 1.1 are **signed off**. Release 1.1 is commit 0150b1f. One
-uninterrupted `make signoff NUM_CORES=8` from a clean clone of that commit
-(run N, `runs/12_release_1_1.rst`) built 1.0, then the ECO, and gave
+Releases 1.0, 1.1 and 1.2 are **signed off**. Release 1.2 is commit
+18929cb. One uninterrupted `make signoff NUM_CORES=8` from a clean clone of
+that commit (run P, `runs/14_release_1_2.rst`) built 1.0, then ECO 1, then
+ECO 2, and gave
 
     SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pennon_hdr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-and the project's own scripts passed on both databases. `signoff run
---release` then gave SIGNOFF PASS on both. 1.0's database came out bit for
-bit as run I's, and the ECO's as run M's. At later commits `make signoff`
-builds all three releases, so 0150b1f is the commit that rebuilds 1.1 alone.
+with the project's own scripts passing on all three databases, `record`
+matching `runs/signoff.csv` 17 of 17 on each, and 0 DRC markers with the
+kit's extra rules. `signoff run --release` on `pennon_hdr_eco2` then gave
+SIGNOFF PASS (31 passed). The three databases came out bit for bit as
+those of runs I (1.0), M (1.1) and O8 (1.2). So `make signoff` builds and
+signs off all three releases from one checkout, in about 3.5 hours at 8
+threads on this machine; `make signoff-1.0`, `signoff-1.1` and
+`signoff-1.2` sign off one release each on a built folder.
+
+Release 1.1 adds a black level for each Bayer phase (`PHASE_LEVELS0`,
+`PHASE_LEVELS1` and `INFO.REVISION`, see `doc/interface.rst`). It is made as
+an ECO on release 1.0's final database (`make eco1`, `runs/11_eco1.rst`),
+with the outline, pins, macros and clock trunks left where 1.0 has them.
+Release 1.1 is commit 0150b1f (run N, `runs/12_release_1_1.rst`), and
+release 1.0 is commit 329dce0 (run I, `runs/10_release.rst`).
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
-| 1.2 | not released | O8 (`runs/13_eco2.rst`), development database | SIGNOFF PASS for `pennon_hdr_eco2` in `make signoff-1.2`; clean `make signoff` and `--release` not yet run |
+| 1.2 | 18929cb | P (`runs/14_release_1_2.rst`) | SIGNOFF PASS for `pennon_hdr`, `pennon_hdr_eco1` and `pennon_hdr_eco2` in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco2` |
 
-Releases are named by commit. The repository holds no tags.
+Releases are named by commit. The repository holds no tags. Commits after
+18929cb change only documents and run records.
 
 ### Release 1.2 targets
 
-Figures of run O8 against 1.1's (run N). Sign-off figures come from
-`signoff run signoff/pennon_hdr_eco2.toml` in `make signoff-1.2`, spare
-figures from `make spare-check`.
+Figures of run P against 1.1's (run N). Run P's 1.2 database is run O8's
+bit for bit, and every figure equals O8's. Sign-off figures come from
+`signoff run signoff/pennon_hdr_eco2.toml` in run P's `make signoff`, spare
+figures from `make spare-check` in the same target.
 
-| target | limit | 1.2 (run O8) | 1.1 (run N) | source |
+| target | limit | 1.2 (run P) | 1.1 (run N) | source |
 |---|---|---|---|---|
 | spare area | 1.5 to 2.5% of 1.1's cell area | 12,980 um2 (2.08%) in 56 clusters | none | `make spare-check` |
 | reach | every cell within 150 um of each kind | farthest 139.3 um (`buf_2`) | | `make spare-check` |
@@ -90,6 +87,14 @@ figures from `make spare-check`.
 Release 1.2's layout with the spare clusters highlighted.
 `doc/figures/layout_1_1_eco1.png` shows release 1.1 with the 721 cells that
 ECO 1 added to 1.0 highlighted (653 logic cells and 68 antenna diodes).
+
+What 1.2 leaves open (`runs/14_release_1_2.rst`):
+- The skew margin on the project's own report shrinks from 13 to 12 ps.
+- No spare has been wired yet, so the timing of a metal-only change is not
+  judged.
+- `frozen` does not compare filler cells. ECO 2 takes out the fillers under
+  its clusters and fills again under `ECO2_FILLER_` names.
+- 1.1's weaknesses below stand.
 
 ### Release 1.1 targets
 
