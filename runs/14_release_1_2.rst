@@ -375,3 +375,11 @@ What was not checked
   its own timing, which these runs don't judge.
 - ``signoff run --release`` ran on 1.2 alone. 1.0's and 1.1's release
   runs are run I's and run N's, on the same databases.
+
+CI after the release
+--------------------
+
+``.ci/run`` ran in a clean clone of 986535f (this record's README commit)
+with an empty ``HOME``, from 23:05 to 23:12 UTC. It printed ``10 passed, 0
+failed``, and its last step was ``signoff run signoff/pennon_hdr_eco2.toml
+--only lock``.
