@@ -211,6 +211,12 @@ Register map
      - 0
      - write 1 to set, read
      - 0
+   * - 0x00
+     - ``CONTROL``
+     - ``LOCK`` (new in 1.3): refuse configuration writes until ``cfg_rst_n``
+     - 1
+     - write 1 to set, read; only ``cfg_rst_n`` clears it
+     - 0
    * - 0x04
      - ``STATUS``
      - sticky ``ORDER``, ``LENGTH``, ``EXTRA``, ``EARLY_SOF``, ``REPLAY_SOF``, ``REFUSED``, ``NOCONFIG``
@@ -291,10 +297,10 @@ Register map
      - the build's ``FILTERS``
    * - 0x24
      - ``INFO``
-     - ``REVISION`` (new in 1.1): 1 in release 1.1, 0 in release 1.0
+     - ``REVISION`` (new in 1.1): 2 in release 1.3, 1 in releases 1.1 and 1.2, 0 in release 1.0
      - 15:8
      - read
-     - 1
+     - 2
    * - 0x34
      - ``PHASE_LEVELS0`` (new in 1.1)
      - ``BLACK_P0``, ``BLACK_P1``: black level of phase 0 (even row, even column) and phase 1 (even row, odd column)
@@ -325,7 +331,8 @@ Bits not listed read as 0 and ignore writes. ``COEFF[k]`` exists for
 writes to them, or to ``INFO``, change nothing and answer ``SLVERR``.
 
 Release 1.0 has neither ``PHASE_LEVELS`` register, so it answers ``SLVERR``
-at 0x34 and 0x38, and its ``INFO.REVISION`` reads 0. Like the other
+at 0x34 and 0x38, and its ``INFO.REVISION`` reads 0. Releases before 1.3
+have no ``LOCK``: their ``CONTROL`` bit 1 reads 0 and ignores writes. Like the other
 configuration registers, both ``PHASE_LEVELS`` words are cleared to their
 reset values by ``cfg_rst_n``, and their shadows by ``pix_rst_n``.
 
@@ -353,6 +360,10 @@ Writes that are refused
   ``PHASE_LEVELS0`` or ``PHASE_LEVELS1`` (1.1), or to a ``COEFF`` word is
   refused with ``SLVERR`` and changes nothing. Writes to
   ``CONTROL`` and ``STATUS`` are always taken.
+* While ``LOCK`` is set (1.3), the same writes are refused in the same way,
+  whatever ``UPDATE`` holds. ``LOCK`` takes effect on the ``cfg_clk`` edge of
+  the write that sets it: every later configuration write is refused until
+  ``cfg_rst_n``.
 * A write to ``FRAME_SIZE`` whose result, after byte strobes, has ``WIDTH4``
   outside 2 to 320 or ``HEIGHT`` outside 4 to 2047 is refused with
   ``SLVERR`` and changes nothing.
@@ -432,9 +443,9 @@ the first rising edge of the domain's clock that samples its reset low, and
      - ``e3``
    * - state cleared
      - frame state (``WAIT``, drop flag clear, not configured), pipeline, shadows to the registers' reset values, ``STATUS``, shadow acknowledge
-     - configuration registers to their reset values, ``UPDATE``, the slave's state and any transaction in progress
+     - configuration registers to their reset values, ``UPDATE``, ``LOCK`` (1.3, after ``a1``), the slave's state and any transaction in progress
    * - state kept
-     - configuration registers and ``UPDATE`` (``cfg_clk``), memory contents (not read again before rewritten)
+     - configuration registers, ``UPDATE`` and ``LOCK`` (``cfg_clk``), memory contents (not read again before rewritten)
      - shadows, ``STATUS`` and the whole pixel path, which keeps running
    * - after release
      - frames are dropped (``NOCONFIG``) until a start of frame finds ``UPDATE`` set
@@ -560,3 +571,24 @@ opens the ``black_phase`` run, which also writes ``PHASE_LEVELS0`` and
    * - both resets together
      - each domain acts as under its own reset
      - ``reset_sweep``, ``reset_start``
+   * - ``LOCK`` and ``UPDATE`` set by one write (1.3)
+     - both are set on the edge of the write; the next start of frame in
+       ``WAIT`` loads the shadows from the locked registers, and ``UPDATE``
+       clears as usual while ``LOCK`` stays set
+     - ``lock``
+   * - a configuration write right after the write that sets ``LOCK`` (1.3)
+     - the write that sets ``LOCK`` on edge ``w`` is the slave's only write
+       on that edge, so the next one is on a later edge and is refused with
+       ``SLVERR``; a write of 0 to ``LOCK`` leaves it set
+     - ``lock``
+   * - ``cfg_rst_n`` while ``LOCK`` is set (1.3)
+     - ``LOCK`` clears with the synchronized reset after ``a1``, the
+       configuration registers return to their reset values on ``a2``, and a
+       configuration write on ``e3`` is taken; the shadows and frames go on
+       as under any ``cfg_rst_n``
+     - ``lock``
+   * - ``pix_rst_n`` while ``LOCK`` is set (1.3)
+     - ``LOCK`` and the configuration registers stay; the shadows return to
+       their reset values and frames are dropped until a start of frame finds
+       ``UPDATE`` set, which reloads the locked set
+     - ``lock``

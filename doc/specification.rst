@@ -140,8 +140,8 @@ others: they take effect at the start of frame that loads the shadows, so a
 frame never mixes old and new levels. It is the shadow of ``PHASE_EN`` that
 decides. After ``cfg_rst_n`` the registers read their reset values, while
 frames keep running on the shadows until software writes the set again and
-sets ``UPDATE``. ``INFO.REVISION`` reads 1 in release 1.1
-and 0 in release 1.0.
+sets ``UPDATE``. ``INFO.REVISION`` reads 1 in releases 1.1 and 1.2, 0 in
+release 1.0 and 2 in release 1.3.
 
 Row buffers
 ~~~~~~~~~~~
@@ -280,6 +280,23 @@ to the registers' reset values and clears the configured flag, and frames are
 then dropped until a start of frame finds ``UPDATE`` set. It does not reload
 the shadows from the configuration registers, which may hold a half-written
 set at that moment.
+
+Configuration lock (new in 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's safety concept asks that a configuration, once set, cannot be
+changed by a stray write. ``CONTROL.LOCK`` (bit 1) is set by a write of 1 with
+byte strobe 0 set, and a write of 0 leaves it as it is. Only ``cfg_rst_n``
+clears it; ``pix_rst_n`` does not. While ``LOCK`` is set, a write to any
+configuration register (``FRAME_SIZE``, ``LEVELS``, ``RATIO``, ``ALIAS``,
+``ALIAS_THRESHOLD``, ``KNEE``, ``MOTION``, ``PHASE_LEVELS0``,
+``PHASE_LEVELS1`` and every ``COEFF`` word) is refused with ``SLVERR`` and
+changes nothing, exactly as while ``UPDATE`` is set. Writes to ``CONTROL`` and
+``STATUS`` are taken as before, so ``UPDATE`` still loads the shadows from the
+locked registers, also after a ``pix_rst_n``, and sticky bits still clear.
+Reads, the shadows and the pixel path do not change. ``LOCK`` is a
+``cfg_clk`` register, cleared by the synchronized ``cfg_rst_n`` as soon as it
+falls.
 
 Separation
 ----------
