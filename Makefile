@@ -40,6 +40,7 @@ ci:
 -include flow/flow.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 
 # Hand-off views from the final database, rebuilt whole into build/views with at most four
 # sessions at a time. RUN names the run in the manifest.
