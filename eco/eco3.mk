@@ -44,3 +44,13 @@ $(ECO3_RESULTS)/1_2_yosys.v: $(ECO3_SRC)/done
 	else \
 	    rm -f $(ECO3_RESULTS)/1_* && $(ECO3_ORFS) RTL_FILES="$(ECO3_RTL)" synth && cp $(ECO3_DIR)/rtl.sha $(ECO3_DIR)/synth.sha; \
 	fi
+
+# Mutants of the lock placed by hand in the 1.3 RTL, each built in its own copy; every one must
+# make a bench run fail, and the unmutated copy must pass.
+LOCK_MUTANT_JOBS ?= 4
+
+.PHONY: lock-mutants
+
+lock-mutants: $(ECO3_SRC)/done
+	python3 scripts/rtl_mutants.py --list tests/mutants/lock_1_3.txt --rtl $(ECO3_SRC)/rtl \
+	    --design eco/pennon_hdr_1_3.json --out $(ECO3_DIR)/mutants --jobs $(LOCK_MUTANT_JOBS)
