@@ -16,8 +16,8 @@ ECO3_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_STEM=$(ECO3_STEM)
 .PHONY: eco3-source eco3-synth
 
 # The 1.3 sources: a copy of 1.1's with the 1.3 patches applied, and the test cases generated
-# again by the patched model. Only black_phase, which reads INFO whole, and the new lock run may
-# differ from 1.1's cases.
+# again by the patched model. Every 1.1 case but black_phase must come out unchanged. 1.3 has no
+# black_phase run, because its sequence reads INFO whole and now opens the new lock run.
 eco3-source: $(ECO3_SRC)/done
 
 $(ECO3_SRC)/done: $(ECO1_SRC)/done $(ECO3_PATCHES)

@@ -61,7 +61,6 @@
       "+test=random_b +cases=build/eco3/src/tests/cases",
       "+test=errors +cases=build/eco3/src/tests/cases",
       "+test=update +cases=build/eco3/src/tests/cases",
-      "+test=black_phase +cases=build/eco3/src/tests/cases",
       "+test=lock +cases=build/eco3/src/tests/cases",
       "+test=refused +cases=build/eco3/src/tests/cases",
       "+test=pix_reset +cases=build/eco3/src/tests/cases",
