@@ -468,7 +468,8 @@ resource, with the bench run (``+test=NAME``) that checks it. Edges are
 The run names are those of release 1.0. In release 1.1 the ``regmap`` sequence
 opens the ``black_phase`` run, which also writes ``PHASE_LEVELS0`` and
 ``PHASE_LEVELS1`` on the edge that clears ``UPDATE`` and on the next
-``cfg_clk`` edge, and loads them on the ``a2`` edge of a ``cfg_rst_n``.
+``cfg_clk`` edge, and loads them on the ``a2`` edge of a ``cfg_rst_n``. In
+release 1.3 the whole ``black_phase`` sequence opens the ``lock`` run.
 
 .. list-table::
    :header-rows: 1
