@@ -72,7 +72,7 @@ spare-check:
 	ODB=$(SPARE_ODB) OUT=$(SPARE_OUT)/query.txt openroad -exit -no_init -threads 1 scripts/spare_query.tcl \
 	    > $(SPARE_OUT)/query.log 2>&1 || { tail -n 5 $(SPARE_OUT)/query.log; exit 1; }
 	python3 scripts/check_spares.py --plan $(ECO2_PLAN) --query $(SPARE_OUT)/query.txt \
-	    $(if $(SPARE_DOC),--doc $(SPARE_DOC) --run $(RUN))
+	    $(SPARE_ARGS) $(if $(SPARE_DOC),--doc $(SPARE_DOC) --run $(RUN))
 
 # The whole sign-off of release 1.2 and the project's own checks on its final layout.
 # SIGNOFF_ECO2_ARGS=--record renews the 1.2 rows of runs/signoff.csv.
@@ -99,11 +99,14 @@ signoff-1.2: $(ECO2_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v
 	tail -n 3 $(ECO2_SIGNOFF_LOGS)/scan_shift.log; \
 	echo "signoff-1.2 target: status $$status"; exit $$status
 
-# The three releases from one checkout: 1.0's flow, then 1.0's sign-off beside ECO 1, and
-# 1.1's sign-off beside ECO 2 and 1.2's own.
+# The four releases from one checkout: 1.0's flow, then 1.0's sign-off beside ECO 1, 1.1's
+# beside ECO 2, and 1.2's beside ECO 3 and 1.3's own. The final databases of 1.0 to 1.2 must
+# then have the SHA-256 of their releases (runs/release_sha256.txt).
 signoff:
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory -j 3 signoff-1.0 signoff-1.1 signoff-1.2
+	status=0; $(MAKE) --no-print-directory -j 4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 || status=1; \
+	sha256sum -c runs/release_sha256.txt || status=1; \
+	echo "signoff target: status $$status"; exit $$status
 
 # Hand-off views of release 1.2, written and checked as 1.0's are
 VIEWS_1_2_DIR := build/views-1.2

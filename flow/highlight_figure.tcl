@@ -1,5 +1,5 @@
 # Layout picture with some cells highlighted: those named in HIGHLIGHT_FILE, one to a line,
-# or those matching HIGHLIGHT_PATTERN
+# or those matching HIGHLIGHT_PATTERN, and the wires of the nets named in HIGHLIGHT_NETS
 
 read_db $::env(ODB)
 gui::set_display_controls "*" visible false
@@ -40,6 +40,21 @@ foreach name $names {
     incr count
 }
 puts "highlight: $count cells"
+
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    set file [open $::env(HIGHLIGHT_NETS)]
+    set nets 0
+    foreach name [split [string trim [read $file]] "\n"] {
+        if {[$block findNet $name] eq "NULL"} {
+            puts "highlight: no net $name"
+            exit 1
+        }
+        gui::highlight_net $name 1
+        incr nets
+    }
+    close $file
+    puts "highlight: $nets nets"
+}
 
 set die [$block getDieArea]
 set um [$block getDbUnitsPerMicron]

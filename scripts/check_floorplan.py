@@ -348,6 +348,11 @@ def behind_buffers(net):
     return None
 
 
+def tied(net):
+    source = driver(net) if net is not None else None
+    return net is None or (source is not None and source.getInst().getMaster().getName().startswith("sg13g2_tie"))
+
+
 def check_scan(block, settings):
     ports = {}
     for bterm in block.getBTerms():
@@ -361,8 +366,9 @@ def check_scan(block, settings):
         master = inst.getMaster()
         if not master.isSequential() or master.isBlock():
             continue
-        # Release 1.2's spare flops stay out of the chains, so they are counted apart.
-        if inst.getName().startswith("spare_"):
+        # Release 1.2's spare flops stay out of the chains while their clock pin is tied, so they
+        # are counted apart. A spare that an ECO puts to use is a scan flop like any other.
+        if inst.getName().startswith("spare_") and tied(inst.findITerm("CLK").getNet()):
             spares[inst.getId()] = inst
         elif master.findMTerm("SCD") is not None:
             scan_flops[inst.getId()] = inst

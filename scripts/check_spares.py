@@ -2,7 +2,10 @@
 """Spare coverage: checks the spare cells of a final database against the plan.
 
 Reads a query by scripts/spare_query.tcl and eco/eco2_plan.json, prints a line for each check
-and a table for each kind, and exits 1 on any failure.
+and a table for each kind, and exits 1 on any failure. With --used, the spares that a later ECO
+connects (every spare_* instance of its change list) are listed and left out of the tie, open
+output, clock and coverage checks, and the farthest distance of the remaining spares of each
+kind is a figure, not a bar.
 """
 import argparse
 import json
@@ -89,6 +92,7 @@ def main():
     parser.add_argument("--query", required=True)
     parser.add_argument("--doc", help="rewrite the spare tables of this document, named after RUN")
     parser.add_argument("--run", default="", help="the run named in the tables' titles")
+    parser.add_argument("--used", help="an ECO change list: its spare_* instances are in use")
     args = parser.parse_args()
     with open(args.plan) as handle:
         plan = json.load(handle)
@@ -111,6 +115,13 @@ def main():
         for cell in cluster["cells"]:
             planned[cell["name"]] = dict(cell, cluster=cluster["name"])
     spares = {name: cell for name, cell in query["cells"].items() if name.startswith("spare_")}
+    used = set()
+    if args.used:
+        with open(args.used) as listing:
+            for line in listing:
+                words = line.split("#")[0].split()
+                if words and words[0].startswith("spare_"):
+                    used.add(words[0])
 
     # counts and names
     problems = [f"{name} of the plan is missing" for name in sorted(set(planned) - set(spares))]
@@ -138,11 +149,25 @@ def main():
             problems.append(f"{name} lies in a macro halo or a placement blockage")
     check("placement", problems)
 
+    # spares in use: in the plan, every input on a net, and the output driving the design
+    if args.used:
+        problems = [f"{name} is not a spare of this database" for name in sorted(used - set(spares))]
+        for name in sorted(used & set(spares)):
+            for pin, info in sorted(query["pins"][name].items()):
+                if info["io"] == "INPUT" and info["net"] == "-":
+                    problems.append(f"{name}/{pin} is open")
+                if info["io"] == "OUTPUT" and (info["net"] == "-" or len(query["terms"][info["net"]]) < 2):
+                    problems.append(f"{name}/{pin} drives nothing")
+        check(f"{len(used)} spares in use", problems)
+        for name in sorted(used):
+            pins = ", ".join(f"{pin} {info['net']}" for pin, info in sorted(query["pins"].get(name, {}).items()))
+            print(f"used   {name:26s} {spares.get(name, {}).get('master', '?'):18s} {pins}")
+
     # every input on a tie of its own cluster at the planned level, no tie over its fan-out
     problems = []
     tie_loads = Counter()
     for name, cell in sorted(spares.items()):
-        if name not in planned:
+        if name not in planned or name in used:
             continue
         for pin, info in sorted(query["pins"][name].items()):
             if info["io"] != "INPUT":
@@ -166,11 +191,11 @@ def main():
 
     # outputs open; tie nets hold only their cluster's spares and no port
     problems = []
-    for name in sorted(spares):
+    for name in sorted(set(spares) - used):
         for pin, info in sorted(query["pins"][name].items()):
             if info["io"] != "OUTPUT" or info["net"] == "-":
                 continue
-            others = [term for term in query["terms"][info["net"]] if term["inst"] != name]
+            others = [term for term in query["terms"][info["net"]] if term["inst"] != name and term["inst"] not in used]
             if not name.split("_")[2].startswith("tie") and others:
                 problems.append(f"{name}/{pin} drives {len(others)} pins")
             outside = [term["inst"] for term in others if not term["inst"].startswith(f"spare_{name.split('_')[1]}_")]
@@ -182,7 +207,7 @@ def main():
 
     # off the clock tree
     problems = []
-    for name in sorted(spares):
+    for name in sorted(set(spares) - used):
         for pin, info in sorted(query["pins"][name].items()):
             net = info["net"]
             if net != "-" and query["nets"][net]["sig"] == "CLOCK":
@@ -196,7 +221,8 @@ def main():
              if not name.startswith("spare_") and cell["type"] != "BLOCK"]
     places = defaultdict(list)
     for name, cell in spares.items():
-        places[cell["master"]].append(centre(cell["box"], dbu))
+        if name not in used:
+            places[cell["master"]].append(centre(cell["box"], dbu))
     area = {kind["master"]: kind["area_um2"] for kind in plan["kinds"]}
     problems = []
     rows = []
@@ -216,13 +242,13 @@ def main():
                             for px, py in grid.get((column + i, row + j), ())), default=math.inf)
             if distance > farthest:
                 farthest, worst = distance, (x, y)
-        if farthest > reach:
+        if farthest > reach and not used:
             problems.append(f"{kind['kind']}: a cell at ({worst[0]:.1f}, {worst[1]:.1f}) um is "
                             f"{farthest:.1f} um from the nearest")
         rows.append((kind["kind"], master, len(places[master]), len(places[master]) * area[master], farthest))
-    check(f"coverage within {reach:.0f} um", problems)
+    check(f"coverage within {reach:.0f} um" if not used else "coverage (a figure once spares are in use)", problems)
 
-    print(f"spare kinds over {len(logic)} cells of the design:")
+    print(f"spare kinds over {len(logic)} cells of the design" + (", spares in use left out:" if used else ":"))
     print(f"spare  {'kind':8s} {'master':18s} {'count':>5s} {'area um2':>9s} {'farthest um':>12s}")
     for kind, master, count, total, farthest in rows:
         shown = "-" if farthest is None else ("none" if math.isinf(farthest) else f"{farthest:.1f}")
