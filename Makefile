@@ -54,6 +54,7 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-1.1
 	$(MAKE) --no-print-directory views-1.2
+	$(MAKE) --no-print-directory views-1.3
 
 # Generated tables of doc/integration.rst, from the views, a timing session on the block at
 # each corner and a sign-off report that holds the ir check.
