@@ -299,3 +299,102 @@ um2, or 2.08% of 1.1's 624,888 um2 of standard cells.
      - Cluster ``northeast0`` sits between those repeaters and the logic.
        It is the one cluster that serves almost no logic.
      - ``make spare-check``
+
+Release 1.3 lock
+----------------
+
+Release 1.3 adds ``CONTROL.LOCK`` by connecting spares of release 1.2 in
+metal alone. We mapped the 1.3 RTL onto 1.2's final netlist by reading it
+and wrote the connections into ``eco/eco3_changes.txt`` before the first
+run. Fourteen spares carry the change, twelve of them in cluster ``cfg5``
+beside the write decode, one in ``cfg4`` and two muxes in ``filter3`` and
+``filter4`` beside release 1.1's ``PHASE_LEVELS`` logic. ``LOCK`` itself is
+``spare_cfg5_sdfrbpq_0``. The cases below were worked against that list and
+the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - ``PHASE_LEVELS0`` and ``PHASE_LEVELS1`` are refused by release 1.1's
+       own patch logic, not by 1.0's refusal term, so a lock that only joins
+       ``update_pending`` at 1.0's term leaves both words writable.
+     - ``LOCK`` joins three terms: the B input of ``_66739_`` for the 1.0
+       words, the shared enable term ``eco1_n202`` of both ``PHASE_LEVELS``
+       gates, and the select term ``eco1_n179`` of ``bresp``, which then takes
+       1.0's path that refuses both words.
+     - sign-off ``equiv`` and ``gatesim`` with the ``lock`` run,
+       ``make lock-mutants`` (``phase_levels1_writable``)
+   * - V2
+     - high
+     - ``update_pending``, the obvious place to add ``LOCK``, runs on Metal4
+       and Metal5. Moving its three refusal loads to an OR of both would
+       reroute the whole net and change Metal5.
+     - ``update_pending`` keeps every load. ``LOCK`` enters at the other input
+       of each refusal gate, on nets that run below Metal5.
+     - sign-off ``frozen`` (``layers``)
+   * - V3
+     - high
+     - A spare flop on a clock leaf adds a sink, and Liberty's fan-out limit
+       of 8 binds the tree.
+     - ``LOCK`` takes ``clknet_4_15__leaf_cfg_clk_regs``, an ungated
+       ``cfg_clk`` leaf 15 um away with six sinks, which then has seven.
+     - sign-off ``clocks`` and ``electrical``, the clock tree report
+   * - V4
+     - high
+     - An unscanned ``LOCK`` breaks full scan, and a spare flop stitched
+       between the two clock trees would need a lockup latch, which would be
+       a new cell.
+     - ``LOCK`` sits between ``aw_address_q[6]`` and ``aw_address_q[3]`` of
+       chain 5, both on the same ``cfg_clk`` leaf. Chain 5 grows from 476 to
+       477 flops, so the eight chains stay within one flop, 3,813 in all.
+     - floorplan check (chains), ``make scan-sim``, sign-off shift timing
+   * - V5
+     - medium
+     - Every scan enable leaf near ``cfg5`` already drives eight pins.
+     - ``LOCK`` takes ``eco1_scan_enable_0_15_net`` (two pins, then three),
+       about 350 um away. Shift runs at 25 MHz, so the wire costs no timing.
+     - sign-off ``electrical``, shift timing
+   * - V6
+     - high
+     - The router moves neighbouring wires and clock trunks of a routed
+       database, and reroutes any net whose pins change, so a few connections
+       can change many nets and every metal mask.
+     - The touched nets are routed in a session read from DEF, with every
+       other net held as special wiring, and their wires are built again on
+       the patched database. Three nets that block spare pins are routed
+       again with them (``eco/eco3_release.txt``). ``nets_rerouted`` is held
+       to the touched nets.
+     - sign-off ``frozen`` (``nets_rerouted``, ``layers``), the wire check of
+       the ECO's replay step
+   * - V7
+     - medium
+     - ``eco1_n202`` and ``eco1_n179`` carry short Metal4 pieces, so
+       rerouting them changes Metal4 and Via3 whatever layers the new wires
+       use.
+     - Metal1 to Metal4 and Via1 to Via3 change, and Metal5, Via4 and the
+       top metals stay. Holding Metal4 as well would need a hand-cut wire
+       on both nets, which the router cannot make.
+     - sign-off ``frozen`` (``layers``)
+   * - V8
+     - medium
+     - New short paths from the AXI4-Lite inputs, such as ``arvalid`` to the
+       select of a read mux, can break hold at the fast corner, and no hold
+       buffer may be added.
+     - The new muxes sit ahead of release 1.0's long read paths. Setup and
+       hold at every changed endpoint are compared with 1.2 in both modes at
+       every corner.
+     - ``make changed-paths``, sign-off ``timing``
+   * - V9
+     - low
+     - Moving the ``INFO`` read term from bit 8 to bit 9 leaves an input of
+       ``eco1_330`` (a three-input NOR) open.
+     - Its C input joins its B net, which makes it a two-input NOR.
+     - sign-off ``equiv``, ``lock`` run (``REVISION`` 2)
