@@ -57,9 +57,12 @@ lock-mutants: $(ECO3_SRC)/done
 
 # The ECO on 1.2's final database: pins reconnected by the change list, the touched nets routed
 # in a session read from DEF with every other net held, and their wires built again on the
-# patched database. Extraction then stops make on an open net.
+# patched database. The router's checker then judges the rebuilt database, and a held net in a
+# violation is routed with the touched nets in the next round, for up to ECO3_ROUNDS rounds.
+# Extraction then stops make on an open net.
 ECO3_CHANGES := eco/eco3_changes.txt
 ECO3_RELEASE := eco/eco3_release.txt
+ECO3_ROUNDS ?= 8
 ECO3_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 ECO3_ENV = ECO3_STEM=5_1_eco3 RESULTS_DIR=$(ECO3_RESULTS) ECO3_REPORTS=$(ECO3_REPORTS) NUM_CORES=$(NUM_CORES)
@@ -85,12 +88,21 @@ $(ECO3_OBJECTS)/eco3.done: $(ECO2_RESULTS)/6_final.odb $(ECO3_CHANGES) $(ECO3_RE
 	$(ECO3_ENV) ECO3_STEP=patch ECO3_START=$(ECO2_RESULTS)/6_final.odb ECO3_CHANGES=$(ECO3_CHANGES) \
 	    $(ECO3_PYTHON) > $(ECO3_LOGS)/5_1_eco3_patch.log 2>&1 || { grep "ERROR" $(ECO3_LOGS)/5_1_eco3_patch.log; exit 1; }
 	grep "FLW-1302" $(ECO3_LOGS)/5_1_eco3_patch.log
-	$(ECO3_ENV) ECO3_STEP=route ECO3_LEFS="$(ECO3_LEFS)" ECO3_RELEASE=$(ECO3_RELEASE) ECO3_DRT_ARGS="-min_access_points 12" \
-	    $(ECO3_PYTHON) > $(ECO3_LOGS)/5_2_eco3_route.log 2>&1 || { grep "ERROR" $(ECO3_LOGS)/5_2_eco3_route.log; exit 1; }
-	grep "FLW-130[357]" $(ECO3_LOGS)/5_2_eco3_route.log
-	$(ECO3_ENV) ECO3_STEP=replay ECO3_OUTPUT=5_route \
-	    $(ECO3_PYTHON) > $(ECO3_LOGS)/5_3_eco3_replay.log 2>&1 || { grep "ERROR" $(ECO3_LOGS)/5_3_eco3_replay.log; exit 1; }
-	grep "FLW-1306" $(ECO3_LOGS)/5_3_eco3_replay.log
+	for round in $$(seq 0 $$(($(ECO3_ROUNDS) - 1))); do \
+	    $(ECO3_ENV) ECO3_STEP=route ECO3_LEFS="$(ECO3_LEFS)" ECO3_RELEASE=$(ECO3_RELEASE) ECO3_DRT_ARGS="-min_access_points 12" \
+	        $(ECO3_PYTHON) > $(ECO3_LOGS)/5_2_eco3_route_$$round.log 2>&1 \
+	        || { grep "ERROR" $(ECO3_LOGS)/5_2_eco3_route_$$round.log; exit 1; }; \
+	    grep "FLW-130[357]\|FLW-1312" $(ECO3_LOGS)/5_2_eco3_route_$$round.log; \
+	    $(ECO3_ENV) ECO3_STEP=replay ECO3_OUTPUT=5_route \
+	        $(ECO3_PYTHON) > $(ECO3_LOGS)/5_3_eco3_replay_$$round.log 2>&1 \
+	        || { grep "ERROR" $(ECO3_LOGS)/5_3_eco3_replay_$$round.log; exit 1; }; \
+	    grep "FLW-1306" $(ECO3_LOGS)/5_3_eco3_replay_$$round.log; \
+	    status=0; $(ECO3_ENV) ECO3_STEP=check ECO3_OUTPUT=5_route ECO3_ROUND=$$round \
+	        $(ECO3_PYTHON) > $(ECO3_LOGS)/5_4_eco3_check_$$round.log 2>&1 || status=$$?; \
+	    grep "FLW-13[01][0-9]\|ERROR" $(ECO3_LOGS)/5_4_eco3_check_$$round.log; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 3 ] && [ $$round -lt $$(($(ECO3_ROUNDS) - 1)) ] || exit 1; \
+	done
 	cp $(ECO3_RESULTS)/5_1_eco3.sdc $(ECO3_RESULTS)/5_route.sdc
 	EXTRACT_ODB=5_route.odb $(ECO3_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_route_extract > /dev/null \
 	    || { tail -n 2 $(ECO3_LOGS)/5_route_extract.log; exit 1; }

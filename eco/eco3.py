@@ -167,7 +167,10 @@ elif step == "route":
                 yield layers, box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
     released = []
-    for line in open(os.environ["ECO3_RELEASE"]) if os.environ.get("ECO3_RELEASE") else []:
+    release_lists = [os.environ["ECO3_RELEASE"]] if os.environ.get("ECO3_RELEASE") else []
+    if os.path.exists(f"{results}/{stem}_blocking.txt"):
+        release_lists.append(f"{results}/{stem}_blocking.txt")
+    for line in [line for listing in release_lists for line in open(listing)]:
         name = line.split("#")[0].strip()
         if not name:
             continue
@@ -191,11 +194,12 @@ elif step == "route":
     for net in released:
         odb.dbWire_destroy(net.getWire())
         touched[net.getName()] = net
-    with open(f"{results}/{stem}_released.txt", "w") as listing:
-        listing.writelines(f"{net.getName()}\n" for net in released)
     print(f"[INFO FLW-1307] {len(released)} nets beside {len(cells)} cells on touched nets give way.")
 
-    # every other routed net held as special wiring
+    # Every other routed net is held as special wiring while the routed set is routed.
+    for net in touched.values():
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
     held = 0
     for net in block.getNets():
         if net.isSpecial() or net.getName() in touched or net.getWire() is None:
@@ -217,17 +221,26 @@ elif step == "route":
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    print(f"[INFO FLW-1303] {held} nets held as special wiring.")
+    print(f"[INFO FLW-1303] {len(touched)} nets routed, {held} held as special wiring.")
 
+    # places that an earlier round's checker found too close to a held net that keeps its wire
+    dbu = block.getDbUnitsPerMicron()
+    if os.path.exists(f"{results}/{stem}_avoid.txt"):
+        for line in read_names(f"{results}/{stem}_avoid.txt"):
+            layer, *corners = line.split()
+            x0, y0, x1, y1 = (round(float(value) * dbu) for value in corners)
+            odb.dbObstruction_create(block, block.getTech().findLayer(layer), x0, y0, x1, y1)
+            print(f"[INFO FLW-1312] Routed nets keep out of {line}.")
+
+    drt = f"detailed_route -output_drc {reports}/{stem}_drc.rpt -verbose 1 {os.environ.get('ECO3_DRT_ARGS', '')}"
     tcl(f"set_routing_layers -signal Metal1-{top_layer} -clock Metal1-{top_layer}")
     tcl("global_route -verbose")
-    drt = f"detailed_route -output_drc {reports}/{stem}_drc.rpt -verbose 1 {os.environ.get('ECO3_DRT_ARGS', '')}"
     tcl(drt)
 
     # A long new net can break an antenna rule. A diode would be a new cell, so such a net gets
     # jumpers where the global router finds room, loses its wires and is routed again.
-    for round in range(3):
-        report = f"{reports}/{stem}_antennas_{round}.log"
+    for attempt in range(3):
+        report = f"{reports}/{stem}_antennas_{attempt}.log"
         if tcl(f"check_antennas -report_file {report}") == "0":
             break
         with open(report) as text:
@@ -239,13 +252,15 @@ elif step == "route":
                 fail(f"the antenna report names {name}, which is not routed here")
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
-            print(f"[INFO FLW-1304] Antenna round {round}: {name} routed again.")
+            print(f"[INFO FLW-1304] Antenna repair {attempt}: {name} routed again.")
         tcl(drt)
     violations = int(tcl("drt::detailed_route_num_drvs"))
     if violations > 0:
         fail(f"routing left {violations} violations, see {reports}/{stem}_drc.rpt")
     if tcl(f"check_antennas -report_file {reports}/{stem}_antennas.log") != "0":
         fail("antenna violations on the routed nets")
+    with open(f"{results}/{stem}_released.txt", "w") as listing:
+        listing.writelines(f"{net.getName()}\n" for net in released)
 
     # wires as a list of encoder steps
     with open(f"{results}/{stem}_wires.txt", "w") as listing:
@@ -380,6 +395,96 @@ elif step == "replay":
         fail(f"the cell count changed from {cells_before} to {len(block.getInsts())}")
     tcl(f"write_db {results}/{os.environ['ECO3_OUTPUT']}.odb")
     print(f"[INFO FLW-1306] ECO 3: wires of {count} nets built on the patched database.")
+
+elif step == "check":
+    # The router's checker on the rebuilt database, with every net regular: it applies fewer
+    # spacing rules against special wiring, so the route step cannot see all of them. A held net
+    # in a violation gives way in the next round if it runs on the ECO's layers alone.
+    design.readDb(f"{results}/{os.environ['ECO3_OUTPUT']}.odb")
+    block = design.getBlock()
+    routed = {}
+    for listing in ("touched", "released"):
+        for name in read_names(f"{results}/{stem}_{listing}.txt"):
+            routed[find_net(name).getName()] = find_net(name)
+    allowed = set()
+    for layer in block.getTech().getLayers():
+        allowed.add(layer.getName())
+        if layer.getName() == top_layer:
+            break
+
+    def wire_layers(wire):
+        found = set()
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    found |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    found.add(box.getTechLayer().getName())
+                boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        return found
+
+    boxes = []
+    for net in routed.values():
+        if net.getWire() is not None:
+            wire_layers(net.getWire())
+    margin = 2 * block.getDbUnitsPerMicron()
+    area = (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+            max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
+    tcl(f"set_thread_count {threads}")
+    report = f"{reports}/{stem}_check_{os.environ['ECO3_ROUND']}.rpt"
+    tcl(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {report}")
+    violations = []
+    with open(report) as text:
+        for line in text:
+            words = line.split()
+            if line.strip().startswith("srcs:"):
+                violations.append({"sources": words[1:]})
+            elif line.strip().startswith("bbox") and violations:
+                numbers = [float(word.strip("(),")) for word in words[2:7] if word not in ("-",)]
+                violations[-1]["box"] = numbers[:4]
+                violations[-1]["layer"] = words[-1]
+    print(f"[INFO FLW-1309] Round {os.environ['ECO3_ROUND']}: the router's checker finds {len(violations)} violations.")
+    if not violations:
+        sys.exit(0)
+
+    # A held net that may not give way (a wire above the ECO's layers, or a clock net) keeps
+    # its wire, and the next round keeps the routed nets out of the violation's neighbourhood on
+    # that layer instead.
+    blocking = set()
+    avoid = []
+    for violation in violations:
+        held = []
+        for source in violation["sources"]:
+            if not source.startswith("net:"):
+                fail(f"a violation involves {source}, see {report}")
+            net = find_net(source[4:].replace("\\", ""))
+            if net is None:
+                fail(f"no net {source} of {report}")
+            if net.getName() not in routed:
+                held.append(net)
+        if not held:
+            fail(f"a violation between routed nets alone, see {report}")
+        for net in held:
+            boxes = []
+            if net.getSigType() == "CLOCK" or not wire_layers(net.getWire()) <= allowed:
+                x0, y0, x1, y1 = violation["box"]
+                avoid.append(f"{violation['layer']} {x0 - 0.4:.3f} {y0 - 0.4:.3f} {x1 + 0.4:.3f} {y1 + 0.4:.3f}")
+                print(f"[INFO FLW-1311] {net.getName()} keeps its wire; the next round avoids {avoid[-1]}.")
+            else:
+                blocking.add(net.getName())
+    with open(f"{results}/{stem}_blocking.txt", "a") as listing:
+        for name in sorted(blocking):
+            listing.write(f"{name}\n")
+            print(f"[INFO FLW-1310] {name} gives way in the next round.")
+    with open(f"{results}/{stem}_avoid.txt", "a") as listing:
+        listing.writelines(f"{line}\n" for line in avoid)
+    sys.exit(3)
 
 else:
     fail(f"unknown step {step}")

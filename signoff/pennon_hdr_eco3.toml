@@ -35,9 +35,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The plan's 42 touched nets, and 14 held nets that gave way beside them: 3 that block spare pins
+# (eco/eco3_release.txt, after run Q3) and 11 that the router's checker found in its rounds (run Q6)
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 56
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
