@@ -947,7 +947,7 @@ Release 1.2
 
 Release 1.2 adds spare cells to release 1.1's layout, for fixes that the
 chip's ECO team can later make in metal alone. Its function, registers and
-timing views are 1.1's. The spares sit in 53 clusters placed where the
+timing views are 1.1's. The spares sit in 56 clusters placed where the
 logic is, so that every standard cell of the block lies within 150 um of a
 spare of each kind. A cluster holds one or two sets of ten kinds and its
 own tie cells. Names are ``spare_<cluster>_<kind>_<n>``, where the cluster
@@ -1047,9 +1047,12 @@ loads. A tie cell whose inputs have all been taken is left in place. A
 spare flop used as a register also needs a clock: route a branch from the
 nearest leaf buffer of its clock tree to ``CLK`` and check that the leaf's
 fan-out stays within eight. ``RESET_B`` can stay on the tie or move to the
-synchronized reset of its domain. Such a flop is not scanned, so its
-output is unknown to the tester until a functional cycle loads it. The
-cluster list below gives each cluster's centre and its sets.
+synchronized reset of its domain. The flop can join a scan chain in metal
+as well: connect ``SCD`` to the ``Q`` net of a chain flop of the same clock
+domain, ``SCE`` to a scan enable net with room for one more load, and the
+next flop's ``SCD`` to the spare's ``Q``, so that no lockup latch is needed
+(release 1.3 does this for ``LOCK``). The cluster list below gives each
+cluster's centre and its sets.
 
 .. generated table: spare_clusters
 
@@ -1401,6 +1404,94 @@ nets. The table compares 1.2's views with 1.1's.
 
 .. end of generated table
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``CONTROL.LOCK``, which refuses every configuration write
+from the write that sets it until ``cfg_rst_n`` (see :doc:`interface`), and
+``INFO.REVISION`` reads 2. It is made in metal alone on release 1.2: every
+cell, filler and pin stays where 1.2 has it, and fourteen of 1.2's spares
+take the new logic. ``LOCK`` is ``spare_cfg5_sdfrbpq_0``, clocked from an
+ungated ``cfg_clk`` leaf, reset by the synchronized ``cfg_rst_n`` and
+stitched into scan chain 5, which grows to 477 flops (3,813 in all). The
+register map, ports, LEF and clock ports are 1.2's apart from ``CONTROL``
+bit 1 and ``INFO`` bits 8 and 9.
+
+The masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4, the layers of the 56 nets that the change routed (42 that it
+touches and 14 neighbours that gave way). Metal5, Via4, TopVia1, TopMetal1,
+TopVia2, TopMetal2 and every base layer are 1.2's, which sign-off's
+``frozen`` check confirms on the final database. Two nets of release 1.1's
+``PHASE_LEVELS`` logic that the lock must join carry short Metal4 pieces,
+so Metal4 and Via3 change whatever layers the new wires use.
+
+.. list-table:: Spares in use in release 1.3
+   :header-rows: 1
+
+   * - cluster
+     - spares
+     - function
+   * - ``cfg5``
+     - ``sdfrbpq_0``
+     - ``LOCK``
+   * - ``cfg5``, ``cfg4``
+     - ``nor2_0`` (both), ``nand2_0``, ``inv_0``, ``inv_1``, ``a21oi_1``
+     - the set term and next state of ``LOCK``
+   * - ``cfg5``
+     - ``nor2_1``
+     - refusal of the release 1.0 registers
+   * - ``filter3``, ``filter4``
+     - ``mux2_0`` of each
+     - refusal of ``PHASE_LEVELS0`` and ``PHASE_LEVELS1`` (gate enables and
+       write response)
+   * - ``cfg5``
+     - ``mux2_0``, ``mux2_1``, ``o21ai_0``, ``nand2_1``
+     - ``CONTROL.LOCK`` and ``INFO.REVISION`` reads
+
+The spares that remain, from ``make spare-check`` on 1.3's final database
+(run Q6), with the farthest standard cell from a remaining spare of each
+kind. The write decode around ``cfg5`` and ``cfg4`` now has no spare
+``nor2`` within 300 um, so a later fix there would build a NOR from a
+remaining ``o21ai`` or ``a21oi``.
+
+.. list-table:: Spares remaining in release 1.3 (run Q6)
+   :header-rows: 1
+
+   * - kind
+     - remaining
+     - farthest (um)
+   * - ``sdfrbpq``
+     - 69
+     - 143.4
+   * - ``nand2``
+     - 68
+     - 181.3
+   * - ``nor2``
+     - 67
+     - 301.6
+   * - ``inv``
+     - 68
+     - 181.6
+   * - ``mux2``
+     - 66
+     - 174.3
+   * - ``a21oi``
+     - 69
+     - 134.6
+   * - ``o21ai``
+     - 69
+     - 135.7
+   * - ``xor2``, ``xnor2``, ``buf``
+     - 70 each
+     - 138.0, 134.1, 139.3
+
+The timing models of each corner move only on the paths through the
+configuration slave. The table compares 1.3's views with 1.2's.
+
+.. generated table: release_changes_1_3
+
+.. end of generated table
+
 Refreshing the figures
 ----------------------
 
@@ -1428,5 +1519,6 @@ which runs ``scripts/release_changes.py`` on both views folders and both
 sign-off reports. Release 1.2's table comes the same way from ``make
 release-changes-1.2`` (views in ``build/views-1.2``), and its two spare
 tables from ``make spare-check SPARE_DOC=doc/integration.rst RUN=X``, which
-runs ``scripts/check_spares.py`` on 1.2's final database. The other tables
-on this page describe release 1.0.
+runs ``scripts/check_spares.py`` on 1.2's final database. Release 1.3's
+table comes from ``make release-changes-1.3`` (views in ``build/views-1.3``).
+The other tables on this page describe release 1.0.

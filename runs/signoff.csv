@@ -44,3 +44,18 @@ pennon_hdr_eco2,setup_slack_ns,0.42176
 pennon_hdr_eco2,synth_cells,40894
 pennon_hdr_eco2,timed_endpoints,16674
 pennon_hdr_eco2,wire_length_um,2.40149e+06
+pennon_hdr_eco3,bench_cycles,41649
+pennon_hdr_eco3,bench_pixels_per_cycle,1
+pennon_hdr_eco3,cell_area_um2,637869
+pennon_hdr_eco3,core_area_um2,2.70012e+06
+pennon_hdr_eco3,die_area_um2,2.79803e+06
+pennon_hdr_eco3,excepted_endpoints,2324
+pennon_hdr_eco3,exceptions,12
+pennon_hdr_eco3,hold_slack_ns,0.10105
+pennon_hdr_eco3,max_delays_ns,28.695
+pennon_hdr_eco3,period_ns,8.695
+pennon_hdr_eco3,power_mw,39.6129
+pennon_hdr_eco3,setup_slack_ns,0.421426
+pennon_hdr_eco3,synth_cells,41009
+pennon_hdr_eco3,timed_endpoints,16680
+pennon_hdr_eco3,wire_length_um,2.40346e+06
