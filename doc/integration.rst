@@ -1486,9 +1486,58 @@ remaining ``o21ai`` or ``a21oi``.
      - 138.0, 134.1, 139.3
 
 The timing models of each corner move only on the paths through the
-configuration slave. The table compares 1.3's views with 1.2's.
+configuration slave: the setup time of ``s_axil_araddr`` grows by up to
+0.57 ns at the slow corner, from the two muxes in front of the read data,
+which the chip's 7.8 ns input budget covers. The table compares 1.3's
+views with 1.2's.
 
 .. generated table: release_changes_1_3
+
+.. list-table:: Release 1.3 against 1.2: views of run Q6 (commit a4ba612) against run P (commit 18929cb)
+   :header-rows: 1
+
+   * - view or figure
+     - largest change
+     - where
+   * - LEF abstract (outline, pins, blockages)
+     - unchanged
+     -
+   * - setup and hold of the inputs, slow_1p08V_125C
+     - +0.568 ns
+     - ``s_axil_araddr[2]``
+   * - clock to output, slow_1p08V_125C
+     - +0.004 ns
+     - ``scan_out[0]``
+   * - clock tree path, slow_1p08V_125C
+     - -0.002 ns
+     - ``cfg_clk``
+   * - setup and hold of the inputs, typ_1p20V_25C
+     - +0.336 ns
+     - ``s_axil_araddr[7]``
+   * - clock to output, typ_1p20V_25C
+     - +0.002 ns
+     - ``scan_out[0]``
+   * - clock tree path, typ_1p20V_25C
+     - -0.001 ns
+     - ``cfg_clk``
+   * - setup and hold of the inputs, fast_1p32V_m40C
+     - +0.204 ns
+     - ``s_axil_araddr[7]``
+   * - clock to output, fast_1p32V_m40C
+     - +0.001 ns
+     - ``scan_out[0]``
+   * - clock tree path, fast_1p32V_m40C
+     - -0.000 ns
+     - ``pix_clk``
+   * - power on the workload
+     - 39.61 mW to 39.61 mW
+     -
+   * - leakage power
+     - 11.41 uW to 11.41 uW
+     -
+   * - static IR drop
+     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
+     -
 
 .. end of generated table
 

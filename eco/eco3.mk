@@ -164,7 +164,7 @@ changed-paths: $(ECO3_OBJECTS)/eco3.done
 	    done; done; \
 	    for job in 1 2 3 4 5 6; do wait -n || status=1; done; \
 	done; [ $$status -eq 0 ]
-	grep -h "^changed paths\|^worst of" $(CHANGED_PATHS_DIR)/*.txt
+	grep -h "^Written by\|^worst of" $(CHANGED_PATHS_DIR)/*.txt
 
 # Hand-off views of release 1.3, written and checked as 1.0's are
 VIEWS_1_3_DIR := build/views-1.3
@@ -180,12 +180,14 @@ release-changes-1.3: $(VIEWS_1_2_DIR)/manifest.toml $(VIEWS_1_3_DIR)/manifest.to
 	    --old-signoff build/signoff-eco2/report.json --new-signoff build/signoff-eco3/report.json \
 	    --marker release_changes_1_3 --title "Release 1.3 against 1.2"
 
-# Layout picture of 1.3 with the spares in use and the nets that the ECO routed
+# Layout picture of 1.3 with the spares in use and the nets that the ECO routed, touched and
+# given way
 $(ECO3_DIR)/highlight.txt: $(ECO3_OBJECTS)/eco3.done $(ECO3_CHANGES)
 	awk '$$1 ~ /^spare_/ {print $$1}' $(ECO3_CHANGES) | sort -u > $@
+	cat $(ECO3_RESULTS)/5_1_eco3_touched.txt $(ECO3_RESULTS)/5_1_eco3_released.txt > $(ECO3_DIR)/highlight_nets.txt
 
 doc/figures/layout_1_3_lock.png: $(ECO3_RESULTS)/6_final.odb $(ECO3_DIR)/highlight.txt flow/highlight_figure.tcl
-	ODB=$< HIGHLIGHT_FILE=$(ECO3_DIR)/highlight.txt HIGHLIGHT_NETS=$(ECO3_RESULTS)/5_1_eco3_touched.txt \
+	ODB=$< HIGHLIGHT_FILE=$(ECO3_DIR)/highlight.txt HIGHLIGHT_NETS=$(ECO3_DIR)/highlight_nets.txt \
 	    IMAGE=$(ECO3_OBJECTS)/layout_1_3_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui flow/highlight_figure.tcl
 	convert $(ECO3_OBJECTS)/layout_1_3_full.png -resize 1400x -colors 64 -strip $@

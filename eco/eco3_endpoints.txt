@@ -9,7 +9,16 @@ spare_cfg5_sdfrbpq_0/SCD
 u_csr.aw_address_q\[3\]$_DFFE_PP_/SCD
 
 # write refusal: register group enables and the write response
-u_csr.*/GATE
+u_csr.g_filter*.u_gate.u_cell/GATE
+u_csr.u_frame_size_gate.u_cell/GATE
+u_csr.u_levels_gate.u_cell/GATE
+u_csr.u_ratio_gate.u_cell/GATE
+u_csr.u_alias_gate.u_cell/GATE
+u_csr.u_alias_threshold_gate.u_cell/GATE
+u_csr.u_knee_gate.u_cell/GATE
+u_csr.u_motion_gate.u_cell/GATE
+u_csr.u_phase_levels0_gate.u_cell/GATE
+u_csr.u_phase_levels1_gate.u_cell/GATE
 u_csr.bresp_q\[1\]$_SDFFE_PN0P_/D
 
 # CONTROL.LOCK and INFO.REVISION reads

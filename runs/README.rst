@@ -9,7 +9,8 @@ the 1.0 release run, compared its figures with the file and matched all 17.
 Run N, the 1.1 release run, compared both designs' figures with it. Runs O1 to O8 are
 ECO 2 (release 1.2's spares) on 1.1's final database, and the ``pennon_hdr_eco2`` rows are
 run O8's. Run P, the 1.2 release run, compared all three designs' figures with the file
-and matched 17 of 17 on each. Timing is at the slow corner
+and matched 17 of 17 on each. Runs Q1 to Q6 are ECO 3 (release 1.3's lock, in metal alone)
+on 1.2's final database, and the ``pennon_hdr_eco3`` rows are run Q6's. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -277,3 +278,43 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 610,366 (1.0), 624,888 (1.1), 637,869 (1.2)
      - :doc:`14_release_1_2`
+   * - runs Q1 to Q3, ECO 3 routing (release 1.3 lock)
+     - 3c7378a and edits
+     - route of the touched nets: 13 to 24 violations at spare pins, a crash in the router's pin-access update from a database session, 0 violations from DEF with 12 access points and 3 nets released
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 637,869
+     - :doc:`15_eco3`
+   * - run Q4, ECO 3 first database
+     - f1cbfad
+     - GDS, sign-off without ``drc``: routing (9 spacing violations), goals (45 nets rerouted, goal 42), bench and gate simulation (stale 1.3 sources) failed
+     - +0.421 (sign-off)
+     - 0
+     - +0.101 at fast
+     - 0
+     - 9 (sign-off's router check)
+     - 637,869
+     - :doc:`15_eco3`
+   * - run Q5, ECO 3 rounds without keep-out
+     - f1cbfad and edits
+     - stopped in round 0 on a clock net that may not give way
+     -
+     -
+     -
+     -
+     - 9 (router's checker)
+     - 637,869
+     - :doc:`15_eco3`
+   * - run Q6, release 1.3 development database
+     - 92ae9cf
+     - GDS, every sign-off check but ``drc`` passes (29 of 29), own scripts pass
+     - +0.421 (sign-off)
+     - 0
+     - +0.101 at fast, +0.280 at slow
+     - 0
+     - 0 (router's checker); ``drc`` not run
+     - 637,869
+     - :doc:`15_eco3`

@@ -19,7 +19,7 @@ if {![file readable $::env(SPEF)]} {
     exit 1
 }
 read_spef $::env(SPEF)
-puts "changed paths: $::env(MODE) mode, $corner_name, [file tail $::env(ODB)], $::env(SPEF)"
+puts "Written by scripts/changed_paths.tcl (make changed-paths): $::env(MODE) mode, $corner_name, $::env(ODB), $::env(SPEF)"
 
 proc worst {pins check} {
     set paths [find_timing_paths -to $pins -path_delay $check -group_path_count 1 -unique_paths_to_endpoint]

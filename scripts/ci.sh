@@ -38,9 +38,11 @@ step eco1-fourstate env FOURSTATE_OUT=build/verif/fourstate-eco1 bash scripts/fo
 # release 1.2, spare cells on 1.1's layout: its configuration against the locked limits
 step eco2-lock signoff run signoff/pennon_hdr_eco2.toml --only lock --out build/signoff-eco2-ci
 
-# release 1.3, the configuration lock: the patched sources, their model and the lock's mutants
+# release 1.3, the configuration lock: the patched sources, their model, its configuration and
+# bench, and the lock's mutants
 step eco3-source make eco3-source
 step eco3-model python3 -m pytest -q -p no:cacheprovider build/eco3/src/model
+step eco3-function signoff run signoff/pennon_hdr_eco3.toml --only lock,design,bench --out build/signoff-eco3-ci
 step eco3-mutants make lock-mutants
 
 echo "$passed passed, $failed failed"

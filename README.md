@@ -18,17 +18,36 @@ placement of the 1.0 database.
 
 ## Status
 
-Release 1.2 is the current release. It adds 700 spare cells in 56
-clusters, with their own tie cells, to release 1.1's final database, so
-that a later fix can be made in metal alone (`make eco2`,
-`runs/13_eco2.rst`). Its function, RTL and bench are 1.1's, and no 1.1
-cell or connection changes. The spare kinds, clusters and their use are in
-`doc/integration.rst`.
+Release 1.3 is in work. It adds `CONTROL.LOCK`, which refuses every
+configuration write from the write that sets it until `cfg_rst_n`, and
+`INFO.REVISION` 2 (`doc/specification.rst`, Configuration lock). It is made
+in metal alone on release 1.2's final database: fourteen of 1.2's spares
+take the new logic, and every cell, filler and pin stays (`make eco3`,
+`eco/eco3_changes.txt`, `runs/15_eco3.rst`). The change routes 56 nets on
+Metal1 to Metal4, so the masks Metal1 to Metal4 and Via1 to Via3 change,
+and Metal5, Via4 and the top metals stay 1.2's.
 
-Releases 1.0, 1.1 and 1.2 are **signed off**. Release 1.2 is commit
-18929cb. One uninterrupted `make signoff NUM_CORES=8` from a clean clone of
-that commit (run P, `runs/14_release_1_2.rst`) built 1.0, then ECO 1, then
-ECO 2, and gave
+What is closed and open for 1.3, from its development database (run Q6,
+commit 92ae9cf with the records of a4ba612):
+- Every sign-off check but `drc` passes on `pennon_hdr_eco3` (29 of 29):
+  `frozen` on 1.2's database (base layers, pins and Metal5 and above
+  unchanged, 0 cells added, removed, resized or moved, 54 nets rerouted
+  against the goal of 56), `equiv` against the 1.3 synthesis, `rtl` against
+  the 1.3 RTL, LVS, antenna, routing, timing in both modes at every corner,
+  and gate simulation with the `lock` run. `record` wrote its rows of
+  `runs/signoff.csv`.
+- The project's own scripts pass on it: clock tree, `alias_recursion`
+  slack, floorplan and chains (8 of 476 to 477 flops, 3,813 in all, with
+  `LOCK` in chain 5), four-state, scan shift and `make spare-check`.
+- Open: `drc` on 1.3's GDS, one uninterrupted `make signoff NUM_CORES=8`
+  from a clean checkout that builds and signs off 1.0 to 1.3, and
+  `signoff run --release` on `pennon_hdr_eco3`. So 1.3 has no release
+  commit yet.
+
+Releases 1.0, 1.1 and 1.2 are **signed off**, and 1.2 is the current
+release. Release 1.2 is commit 18929cb. One uninterrupted `make signoff
+NUM_CORES=8` from a clean clone of that commit (run P,
+`runs/14_release_1_2.rst`) built 1.0, then ECO 1, then ECO 2, and gave
 
     SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pennon_hdr_eco1: 31 passed; not applicable: rebuilt, levels, faults
@@ -38,15 +57,16 @@ with the project's own scripts passing on all three databases, `record`
 matching `runs/signoff.csv` 17 of 17 on each, and 0 DRC markers with the
 kit's extra rules. `signoff run --release` on `pennon_hdr_eco2` then gave
 SIGNOFF PASS (31 passed). The three databases came out bit for bit as
-those of runs I (1.0), M (1.1) and O8 (1.2). So `make signoff` builds and
-signs off all three releases from one checkout, in about 3.5 hours at 8
-threads on this machine; `make signoff-1.0`, `signoff-1.1` and
-`signoff-1.2` sign off one release each on a built folder.
+those of runs I (1.0), M (1.1) and O8 (1.2), and `runs/release_sha256.txt`
+holds their SHA-256. `make signoff` now builds and signs off all four
+releases from one checkout and then checks those three hashes; `make
+signoff-1.0` to `signoff-1.3` sign off one release each on a built folder.
 
-Release 1.1 adds a black level for each Bayer phase (`PHASE_LEVELS0`,
-`PHASE_LEVELS1` and `INFO.REVISION`, see `doc/interface.rst`). It is made as
-an ECO on release 1.0's final database (`make eco1`, `runs/11_eco1.rst`),
-with the outline, pins, macros and clock trunks left where 1.0 has them.
+Release 1.2 adds 700 spare cells in 56 clusters, with their own tie cells,
+to release 1.1's final database (`make eco2`, `runs/13_eco2.rst`). Release
+1.1 adds a black level for each Bayer phase (`PHASE_LEVELS0`,
+`PHASE_LEVELS1` and `INFO.REVISION`, see `doc/interface.rst`), made as an
+ECO on release 1.0's final database (`make eco1`, `runs/11_eco1.rst`).
 Release 1.1 is commit 0150b1f (run N, `runs/12_release_1_1.rst`), and
 release 1.0 is commit 329dce0 (run I, `runs/10_release.rst`).
 
@@ -55,9 +75,49 @@ release 1.0 is commit 329dce0 (run I, `runs/10_release.rst`).
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
 | 1.2 | 18929cb | P (`runs/14_release_1_2.rst`) | SIGNOFF PASS for `pennon_hdr`, `pennon_hdr_eco1` and `pennon_hdr_eco2` in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco2` |
+| 1.3 | none yet | Q6 (`runs/15_eco3.rst`), development | every check but `drc` passes on `pennon_hdr_eco3`; the clean run is open |
 
-Releases are named by commit. The repository holds no tags. Commits after
-18929cb change only documents and run records.
+Releases are named by commit. The repository holds no tags.
+
+### Release 1.3 targets, against 1.2
+
+Figures of run Q6 against run P's 1.2. Sign-off figures come from
+`signoff run signoff/pennon_hdr_eco3.toml` without `drc`, the changed-path
+figures from `make changed-paths` (`runs/excerpts/1.3`).
+
+| target | limit | 1.3 (run Q6) | 1.2 (run P) | source |
+|---|---|---|---|---|
+| metal-only change | same cells and fillers, pins, outline | pass; 0 added, removed, resized or moved | | sign-off `frozen` |
+| masks | fewest, aiming at Metal1 to Metal3 | Metal1 to Metal4, Via1 to Via3 change; Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | | sign-off `frozen` (`layers`), `runs/15_eco3.rst` |
+| nets rerouted | the plan's figure | 54 (goal 56: 42 planned, 14 that gave way) | | sign-off `frozen` |
+| pix_clk setup | slack 0 or more | +0.421 ns (func, slow) | +0.422 ns | sign-off |
+| changed paths, setup | slack 0 or more, every mode and corner | worst +2.354 ns (func, slow, `rdata_q[9]`) | +2.790 ns | `make changed-paths` |
+| hold | 0 ns or more | +0.101 ns (fast), +0.280 ns (slow); changed paths +0.207 ns (`LOCK/SCD`, fast) | +0.101, +0.280; +0.204 ns | sign-off, `make changed-paths` |
+| `alias_recursion` path group, slow | positive slack | +1.241 ns | +1.241 ns | `make routed-timing-report` |
+| skew across pix_clk flops | at most 0.6 ns | 0.588 ns (sign-off's 0.560 ns) | 0.588 ns (0.560 ns) | `make clock-tree-report` |
+| cfg_clk insertion, slow | at most 2.7 ns | 406 registers, 1.661 to 2.222 ns | 405, the same | `make clock-tree-report` |
+| power, leakage; static IR drop | 3% per rail | 39.61 mW, 11.41 uW; 0.167% | the same | sign-off |
+| LVS, routing, antenna | clean | clean | clean | sign-off |
+| DRC | clean | not run yet | 0 markers | sign-off |
+| scan | 8 chains within one flop, shift passes | 8 chains of 476 to 477, 3,813 flops, shift passes | 3,812 flops | `make scan-sim`, `check_floorplan.py` |
+| spares left | a figure | 952 of 966; farthest `nor2` 301.6 um, other kinds 134 to 182 um | 966; 132.6 to 139.3 um | `make spare-check` |
+| bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs (`lock` new); 100%; 29 of 30 and 18 of 20; lock mutants 14 of 14 | 12 of 12 | sign-off, `make lock-mutants` |
+
+![Release 1.3 with the spares in use and the routed nets highlighted](doc/figures/layout_1_3_lock.png)
+
+Release 1.3's layout (run Q6) with the fourteen spares in use and the 56
+nets that ECO 3 routed highlighted, all in the configuration registers'
+area at the south of the die.
+
+What 1.3 leaves open or weak (`runs/15_eco3.rst`):
+- `drc`, the clean `make signoff` of all four releases and `--release` on
+  1.3 have not run.
+- Metal4 and Via3 change as well as Metal1 to Metal3, because two nets of
+  1.1's `PHASE_LEVELS` logic that the lock joins carry Metal4.
+- ECO 3 routes in rounds with the router's checker between them, since the
+  router applies fewer spacing rules against held special wiring. Run Q6
+  needed six rounds, taken in two sittings.
+- Around the write decode, the nearest spare `nor2` is now 301.6 um away.
 
 ### Release 1.2 targets
 
@@ -166,6 +226,10 @@ patched copy of the sources (`make eco1-source`), and runs its model tests,
 `signoff run signoff/pennon_hdr_eco1.toml --only
 lock,design,bench,coverage,mutants` and the four-state simulation on the 1.1
 RTL. For 1.2 it runs `signoff run signoff/pennon_hdr_eco2.toml --only lock`.
+For 1.3 it builds the patched sources (`make eco3-source`), runs their model
+tests, `signoff run signoff/pennon_hdr_eco3.toml --only lock,design,bench`
+and `make lock-mutants`, which requires each of 14 hand-placed mutants of the
+lock to fail a bench run.
 
 Other targets: `make model` regenerates the 1.0 test cases from the
 reference model; `make synth`, `floorplan`, `place`, `cts`, `route` and
@@ -189,6 +253,7 @@ Three steps are called ECO, and they are different:
 | `make eco` | the three repair rounds on 1.0's routed database, part of 1.0's own flow | `flow/eco.tcl` |
 | `make eco1` | ECO 1, the functional change of release 1.1 on 1.0's final database, followed by the same repair rounds | `eco/eco1.tcl` |
 | `make eco2` | ECO 2, release 1.2's spare cells on 1.1's final database, with no repair round | `eco/eco2.tcl` |
+| `make eco3` | ECO 3, release 1.3's lock in metal alone on 1.2's final database, with no repair round | `eco/eco3.py`, `eco/eco3_changes.txt` |
 
 `make eco1-source` applies the patches in `eco/1.1/` to a copy of the RTL,
 model and bench in `build/eco1/src` and regenerates the cases there;
@@ -201,7 +266,15 @@ database (`make eco2` writes it again and stops if it differs), `make eco2`
 and `make eco2-finish` build 1.2, `make spare-check` checks its spares
 against the plan, `make signoff-1.2` signs it off with
 `signoff/pennon_hdr_eco2.toml`, and `make eco-figures` draws the two layout
-pictures with ECO 1's cells and 1.2's spares highlighted.
+pictures with ECO 1's cells and 1.2's spares highlighted. For 1.3, `make
+eco3-source` and `eco3-synth` build the patched sources (`eco/1.3/`) and
+their synthesis, `make eco3` and `eco3-finish` build the layout, `make
+signoff-1.3` signs it off with `signoff/pennon_hdr_eco3.toml` and runs the
+own scripts (`make spare-check` with `SPARE_ARGS="--used
+eco/eco3_changes.txt"` among them), `make changed-paths` reports setup and
+hold at the changed endpoints of 1.2 and 1.3, `make views-1.3` and
+`release-changes-1.3` write and compare its views, and `make
+doc/figures/layout_1_3_lock.png` draws its picture.
 
 ## Tools
 
