@@ -370,8 +370,12 @@ the layout.
      - The touched nets are routed in a session read from DEF, with every
        other net held as special wiring, and their wires are built again on
        the patched database. Three nets that block spare pins are routed
-       again with them (``eco/eco3_release.txt``). ``nets_rerouted`` is held
-       to the touched nets.
+       again with them (``eco/eco3_release.txt``). The router's checker then
+       judges the rebuilt database, and a held net in a violation on Metal1
+       to Metal4 gives way in the next round, while a clock or a wire above
+       Metal4 keeps its wire and the routed nets keep out of the spot (run
+       Q6: 11 more nets in six rounds). ``nets_rerouted`` is held to the
+       plan's nets and those that gave way.
      - sign-off ``frozen`` (``nets_rerouted``, ``layers``), the wire check of
        the ECO's replay step
    * - V7
