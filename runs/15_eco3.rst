@@ -296,6 +296,13 @@ below 0.2 ns. The shift-mode ``RESET_B`` removal of ``LOCK`` has no path,
 since in scan mode the reset comes from the port, which the shift
 constraints leave unclocked, as for every other flop with a reset.
 
+CI
+--
+
+``.ci/run`` in a clean clone of cabd568, with an empty HOME, passed 14 of 14
+steps from 02:00 to 02:16 UTC, the three 1.3 steps included
+(``eco3-function`` and ``lock-mutants``: 14 of 14 mutants killed).
+
 Not checked in these runs
 -------------------------
 
