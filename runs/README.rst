@@ -310,11 +310,11 @@ is standard-cell area without the six macros (900,614 um2).
      - :doc:`15_eco3`
    * - run Q6, release 1.3 development database
      - 92ae9cf
-     - GDS, every sign-off check but ``drc`` passes (29 of 29), own scripts pass
+     - GDS, every sign-off check passes (29 of 29, then ``drc``), own scripts pass
      - +0.421 (sign-off)
      - 0
      - +0.101 at fast, +0.280 at slow
      - 0
-     - 0 (router's checker); ``drc`` not run
+     - 0 (router's checker, ``drc``)
      - 637,869
      - :doc:`15_eco3`

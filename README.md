@@ -29,7 +29,8 @@ and Metal5, Via4 and the top metals stay 1.2's.
 
 What is closed and open for 1.3, from its development database (run Q6,
 commit 92ae9cf with the records of a4ba612):
-- Every sign-off check but `drc` passes on `pennon_hdr_eco3` (29 of 29):
+- Every sign-off check passes on `pennon_hdr_eco3`, in two runs (29 of 29,
+  then `drc` alone with 862 rules and no marker):
   `frozen` on 1.2's database (base layers, pins and Metal5 and above
   unchanged, 0 cells added, removed, resized or moved, 54 nets rerouted
   against the goal of 56), `equiv` against the 1.3 synthesis, `rtl` against
@@ -39,7 +40,7 @@ commit 92ae9cf with the records of a4ba612):
 - The project's own scripts pass on it: clock tree, `alias_recursion`
   slack, floorplan and chains (8 of 476 to 477 flops, 3,813 in all, with
   `LOCK` in chain 5), four-state, scan shift and `make spare-check`.
-- Open: `drc` on 1.3's GDS, one uninterrupted `make signoff NUM_CORES=8`
+- Open: one uninterrupted `make signoff NUM_CORES=8`
   from a clean checkout that builds and signs off 1.0 to 1.3, and
   `signoff run --release` on `pennon_hdr_eco3`. So 1.3 has no release
   commit yet.
@@ -75,14 +76,14 @@ release 1.0 is commit 329dce0 (run I, `runs/10_release.rst`).
 | 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
 | 1.2 | 18929cb | P (`runs/14_release_1_2.rst`) | SIGNOFF PASS for `pennon_hdr`, `pennon_hdr_eco1` and `pennon_hdr_eco2` in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco2` |
-| 1.3 | none yet | Q6 (`runs/15_eco3.rst`), development | every check but `drc` passes on `pennon_hdr_eco3`; the clean run is open |
+| 1.3 | none yet | Q6 (`runs/15_eco3.rst`), development | every check passes on `pennon_hdr_eco3` (29, then `drc`); the clean run is open |
 
 Releases are named by commit. The repository holds no tags.
 
 ### Release 1.3 targets, against 1.2
 
 Figures of run Q6 against run P's 1.2. Sign-off figures come from
-`signoff run signoff/pennon_hdr_eco3.toml` without `drc`, the changed-path
+`signoff run signoff/pennon_hdr_eco3.toml` (29 checks, then `drc` alone), the changed-path
 figures from `make changed-paths` (`runs/excerpts/1.3`).
 
 | target | limit | 1.3 (run Q6) | 1.2 (run P) | source |
@@ -98,7 +99,7 @@ figures from `make changed-paths` (`runs/excerpts/1.3`).
 | cfg_clk insertion, slow | at most 2.7 ns | 406 registers, 1.661 to 2.222 ns | 405, the same | `make clock-tree-report` |
 | power, leakage; static IR drop | 3% per rail | 39.61 mW, 11.41 uW; 0.167% | the same | sign-off |
 | LVS, routing, antenna | clean | clean | clean | sign-off |
-| DRC | clean | not run yet | 0 markers | sign-off |
+| DRC | clean | 0 markers (862 rules) | 0 markers | sign-off |
 | scan | 8 chains within one flop, shift passes | 8 chains of 476 to 477, 3,813 flops, shift passes | 3,812 flops | `make scan-sim`, `check_floorplan.py` |
 | spares left | a figure | 952 of 966; farthest `nor2` 301.6 um, other kinds 134 to 182 um | 966; 132.6 to 139.3 um | `make spare-check` |
 | bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs (`lock` new); 100%; 29 of 30 and 18 of 20; lock mutants 14 of 14 | 12 of 12 | sign-off, `make lock-mutants` |
@@ -110,8 +111,8 @@ nets that ECO 3 routed highlighted, all in the configuration registers'
 area at the south of the die.
 
 What 1.3 leaves open or weak (`runs/15_eco3.rst`):
-- `drc`, the clean `make signoff` of all four releases and `--release` on
-  1.3 have not run.
+- The clean `make signoff` of all four releases and `--release` on 1.3
+  have not run to the end.
 - Metal4 and Via3 change as well as Metal1 to Metal3, because two nets of
   1.1's `PHASE_LEVELS` logic that the lock joins carry Metal4.
 - ECO 3 routes in rounds with the router's checker between them, since the
