@@ -303,6 +303,18 @@ below 0.2 ns. The shift-mode ``RESET_B`` removal of ``LOCK`` has no path,
 since in scan mode the reset comes from the port, which the shift
 constraints leave unclocked, as for every other flop with a reset.
 
+Run R: the clean run
+--------------------
+
+``make signoff NUM_CORES=8`` from a clean clone of a4ba612, with build linked
+to an empty folder, started at 01:50 UTC. By 04:11 it had built 1.0 (02:50),
+1.1 (03:23), 1.2 (03:37) and 1.3. The first three final databases have the
+SHA-256 of runs I, M and P (``95ef910a...``, ``34f51983...``,
+``93920287...``). ECO 3 ran its rounds in one go from scratch (checker
+counts 9, 4, 4, 2, 1 and 0, as in run Q6), and 1.3's final database has run
+Q6's SHA-256 (``a4d30857c7166b7c...``). So the ECO repeats bit for bit at 8
+threads. The four sign-offs were still running when this was written.
+
 CI
 --
 
@@ -313,12 +325,8 @@ steps from 02:00 to 02:16 UTC, the three 1.3 steps included
 Not checked in these runs
 -------------------------
 
-- ``make signoff`` from a clean checkout, which builds 1.0 to 1.3 and signs
-  off all four, and ``signoff run --release`` on ``pennon_hdr_eco3``.
-- The rounds of run Q6 were taken in two sittings (rounds 0 to 3 by ``make
-  eco3``, then 4 and 5 by the same steps from its state). One ``make eco3``
-  from scratch repeats them in one go, and the clean ``make signoff`` does
-  that.
+- The end of run R (the four sign-offs) and ``signoff run --release`` on
+  ``pennon_hdr_eco3``.
 - The change list was worked out by reading the netlist. ``equiv`` proves
   it against the 1.3 synthesis and ``rtl`` against the RTL, but no tool
   derived it.

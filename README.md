@@ -116,8 +116,10 @@ What 1.3 leaves open or weak (`runs/15_eco3.rst`):
 - Metal4 and Via3 change as well as Metal1 to Metal3, because two nets of
   1.1's `PHASE_LEVELS` logic that the lock joins carry Metal4.
 - ECO 3 routes in rounds with the router's checker between them, since the
-  router applies fewer spacing rules against held special wiring. Run Q6
-  needed six rounds, taken in two sittings.
+  router applies fewer spacing rules against held special wiring. It needs
+  six rounds. The clean run R repeated them from scratch and rebuilt Q6's
+  database bit for bit, after 1.0 to 1.2 with their releases' SHA-256; its
+  four sign-offs had not ended at this writing.
 - Around the write decode, the nearest spare `nor2` is now 301.6 um away.
 
 ### Release 1.2 targets
