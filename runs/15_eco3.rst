@@ -303,17 +303,40 @@ below 0.2 ns. The shift-mode ``RESET_B`` removal of ``LOCK`` has no path,
 since in scan mode the reset comes from the port, which the shift
 constraints leave unclocked, as for every other flop with a reset.
 
-Run R: the clean run
---------------------
+Run R: the release 1.3 run
+--------------------------
 
 ``make signoff NUM_CORES=8`` from a clean clone of a4ba612, with build linked
-to an empty folder, started at 01:50 UTC. By 04:11 it had built 1.0 (02:50),
-1.1 (03:23), 1.2 (03:37) and 1.3. The first three final databases have the
-SHA-256 of runs I, M and P (``95ef910a...``, ``34f51983...``,
-``93920287...``). ECO 3 ran its rounds in one go from scratch (checker
-counts 9, 4, 4, 2, 1 and 0, as in run Q6), and 1.3's final database has run
-Q6's SHA-256 (``a4d30857c7166b7c...``). So the ECO repeats bit for bit at 8
-threads. The four sign-offs were still running when this was written.
+to an empty folder, ran from 01:50 to 05:54 UTC (4 h 04 min) and ended with
+status 0. It built 1.0 (02:50), 1.1 (03:23), 1.2 (03:37) and 1.3 (04:11),
+and ran the four sign-offs side by side:
+
+    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+- ``record`` passed 17 of 17 on each, so 1.3's figures match run Q6's rows
+  and the earlier releases' match theirs.
+- DRC with 862 KLayout rules found no marker on any of the four layouts
+  (6,660 s, 6,936 s, 6,196 s and 5,895 s).
+- The own scripts passed on all four databases: clock tree (0 problems),
+  ``alias_recursion`` at slow (+1.238, +1.231, +1.241 and +1.241 ns),
+  floorplan and chains, four-state and scan shift (3,714, 3,812, 3,812 and
+  3,813 flops), and ``make spare-check`` on 1.2 and 1.3.
+- ``sha256sum -c runs/release_sha256.txt`` gave OK for 1.0, 1.1 and 1.2
+  (runs I, M and P). ECO 3 ran its rounds in one go from scratch (checker
+  counts 9, 4, 4, 2, 1 and 0), and 1.3's database has run Q6's SHA-256
+  (``a4d30857c7166b7c...``), so the ECO repeats bit for bit at 8 threads.
+- ``frozen`` on 1.3 gave the figures of run Q6 (``nets_rerouted`` 54).
+
+``signoff run signoff/pennon_hdr_eco3.toml -j 8 --release --out
+build/signoff-eco3-release`` then ran in the same clone (05:56 to 06:05):
+
+    SIGNOFF PASS pennon_hdr_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``record`` passed 17 of 17, and its DRC left out the kit's extra rules
+(over 10,000 cells), which step 1 ran.
 
 CI
 --
@@ -325,8 +348,10 @@ steps from 02:00 to 02:16 UTC, the three 1.3 steps included
 Not checked in these runs
 -------------------------
 
-- The end of run R (the four sign-offs) and ``signoff run --release`` on
-  ``pennon_hdr_eco3``.
+- The ``--release`` DRC leaves out the kit's extra rules; run R's sign-off
+  ran them.
+- 1.0's tool notes stand: no density check, one ``rtl`` compare point on
+  random cycles, no glitch power, static IR drop.
 - The change list was worked out by reading the netlist. ``equiv`` proves
   it against the 1.3 synthesis and ``rtl`` against the RTL, but no tool
   derived it.

@@ -10,7 +10,8 @@ Run N, the 1.1 release run, compared both designs' figures with it. Runs O1 to O
 ECO 2 (release 1.2's spares) on 1.1's final database, and the ``pennon_hdr_eco2`` rows are
 run O8's. Run P, the 1.2 release run, compared all three designs' figures with the file
 and matched 17 of 17 on each. Runs Q1 to Q6 are ECO 3 (release 1.3's lock, in metal alone)
-on 1.2's final database, and the ``pennon_hdr_eco3`` rows are run Q6's. Timing is at the slow corner
+on 1.2's final database, and the ``pennon_hdr_eco3`` rows are run Q6's. Run R, the 1.3
+release run, compared all four designs' figures with the file and matched 17 of 17 on each. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
@@ -317,4 +318,14 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 0 (router's checker, ``drc``)
      - 637,869
+     - :doc:`15_eco3`
+   * - run R, release 1.3: clean ``make signoff`` of all four releases, then ``signoff run --release`` on 1.3
+     - a4ba612 (release 1.3)
+     - four GDS, four whole sign-offs, SIGNOFF PASS for ``pennon_hdr``, ``pennon_hdr_eco1``, ``pennon_hdr_eco2`` and ``pennon_hdr_eco3``
+     - +0.363 (1.0), +0.422 (1.1, 1.2), +0.421 (1.3), sign-off
+     - 0
+     - 1.0: +0.098 at fast; 1.1 to 1.3: +0.101
+     - 0
+     - 0
+     - 610,366 (1.0), 624,888 (1.1), 637,869 (1.2, 1.3)
      - :doc:`15_eco3`

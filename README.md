@@ -18,50 +18,43 @@ placement of the 1.0 database.
 
 ## Status
 
-Release 1.3 is in work. It adds `CONTROL.LOCK`, which refuses every
-configuration write from the write that sets it until `cfg_rst_n`, and
-`INFO.REVISION` 2 (`doc/specification.rst`, Configuration lock). It is made
-in metal alone on release 1.2's final database: fourteen of 1.2's spares
-take the new logic, and every cell, filler and pin stays (`make eco3`,
-`eco/eco3_changes.txt`, `runs/15_eco3.rst`). The change routes 56 nets on
-Metal1 to Metal4, so the masks Metal1 to Metal4 and Via1 to Via3 change,
-and Metal5, Via4 and the top metals stay 1.2's.
+Release 1.3 is the current release, and releases 1.0 to 1.3 are **signed
+off**. Release 1.3 is commit a4ba612. It adds `CONTROL.LOCK`, which refuses
+every configuration write from the write that sets it until `cfg_rst_n`,
+and `INFO.REVISION` 2 (`doc/specification.rst`, Configuration lock). It is
+made in metal alone on release 1.2's final database: fourteen of 1.2's
+spares take the new logic, and every cell, filler and pin stays (`make
+eco3`, `eco/eco3_changes.txt`, `runs/15_eco3.rst`). The change routes 56
+nets on Metal1 to Metal4, so the masks Metal1 to Metal4 and Via1 to Via3
+change, and Metal5, Via4 and the top metals stay 1.2's.
 
-What is closed and open for 1.3, from its development database (run Q6,
-commit 92ae9cf with the records of a4ba612):
-- Every sign-off check passes on `pennon_hdr_eco3`, in two runs (29 of 29,
-  then `drc` alone with 862 rules and no marker):
-  `frozen` on 1.2's database (base layers, pins and Metal5 and above
-  unchanged, 0 cells added, removed, resized or moved, 54 nets rerouted
-  against the goal of 56), `equiv` against the 1.3 synthesis, `rtl` against
-  the 1.3 RTL, LVS, antenna, routing, timing in both modes at every corner,
-  and gate simulation with the `lock` run. `record` wrote its rows of
-  `runs/signoff.csv`.
-- The project's own scripts pass on it: clock tree, `alias_recursion`
-  slack, floorplan and chains (8 of 476 to 477 flops, 3,813 in all, with
-  `LOCK` in chain 5), four-state, scan shift and `make spare-check`.
-- Open: one uninterrupted `make signoff NUM_CORES=8`
-  from a clean checkout that builds and signs off 1.0 to 1.3, and
-  `signoff run --release` on `pennon_hdr_eco3`. So 1.3 has no release
-  commit yet.
-
-Releases 1.0, 1.1 and 1.2 are **signed off**, and 1.2 is the current
-release. Release 1.2 is commit 18929cb. One uninterrupted `make signoff
-NUM_CORES=8` from a clean clone of that commit (run P,
-`runs/14_release_1_2.rst`) built 1.0, then ECO 1, then ECO 2, and gave
+One uninterrupted `make signoff NUM_CORES=8` from a clean clone of a4ba612
+(run R, `runs/15_eco3.rst`, 4 h 04 min) built 1.0, then ECO 1, ECO 2 and
+ECO 3, and gave
 
     SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pennon_hdr_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS pennon_hdr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pennon_hdr_eco3: 31 passed; not applicable: rebuilt, levels, faults
 
-with the project's own scripts passing on all three databases, `record`
-matching `runs/signoff.csv` 17 of 17 on each, and 0 DRC markers with the
-kit's extra rules. `signoff run --release` on `pennon_hdr_eco2` then gave
-SIGNOFF PASS (31 passed). The three databases came out bit for bit as
-those of runs I (1.0), M (1.1) and O8 (1.2), and `runs/release_sha256.txt`
-holds their SHA-256. `make signoff` now builds and signs off all four
-releases from one checkout and then checks those three hashes; `make
-signoff-1.0` to `signoff-1.3` sign off one release each on a built folder.
+with the project's own scripts passing on all four databases, `record`
+matching `runs/signoff.csv` 17 of 17 on each, and no DRC marker. The 1.0,
+1.1 and 1.2 databases have the SHA-256 of their releases
+(`runs/release_sha256.txt`), and 1.3's is run Q6's. `signoff run signoff/pennon_hdr_eco3.toml --release`
+then gave SIGNOFF PASS (31 passed).
+`make signoff` builds and signs off all four releases from one checkout;
+`make signoff-1.0` to `signoff-1.3` sign off one release each on a built
+folder.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
+| 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
+| 1.2 | 18929cb | P (`runs/14_release_1_2.rst`) | SIGNOFF PASS for `pennon_hdr`, `pennon_hdr_eco1` and `pennon_hdr_eco2` in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco2` |
+| 1.3 | a4ba612 | R (`runs/15_eco3.rst`) | SIGNOFF PASS for all four configurations in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco3` |
+
+Releases are named by commit. The repository holds no tags. Commits after
+a4ba612 change only documents, run records, CI and the changed-path report.
 
 Release 1.2 adds 700 spare cells in 56 clusters, with their own tie cells,
 to release 1.1's final database (`make eco2`, `runs/13_eco2.rst`). Release
@@ -71,18 +64,10 @@ ECO on release 1.0's final database (`make eco1`, `runs/11_eco1.rst`).
 Release 1.1 is commit 0150b1f (run N, `runs/12_release_1_1.rst`), and
 release 1.0 is commit 329dce0 (run I, `runs/10_release.rst`).
 
-| release | commit | run | verdict |
-|---|---|---|---|
-| 1.0 | 329dce0 | I (`runs/10_release.rst`) | SIGNOFF PASS in `make signoff` and in `signoff run --release` |
-| 1.1 | 0150b1f | N (`runs/12_release_1_1.rst`) | SIGNOFF PASS for `pennon_hdr` and `pennon_hdr_eco1` in one `make signoff`, and in `signoff run --release` on both |
-| 1.2 | 18929cb | P (`runs/14_release_1_2.rst`) | SIGNOFF PASS for `pennon_hdr`, `pennon_hdr_eco1` and `pennon_hdr_eco2` in one `make signoff`, and in `signoff run --release` on `pennon_hdr_eco2` |
-| 1.3 | none yet | Q6 (`runs/15_eco3.rst`), development | every check passes on `pennon_hdr_eco3` (29, then `drc`); the clean run is open |
-
-Releases are named by commit. The repository holds no tags.
-
 ### Release 1.3 targets, against 1.2
 
-Figures of run Q6 against run P's 1.2. Sign-off figures come from
+Figures of run Q6 against run P's 1.2; run R rebuilt Q6's database bit for
+bit and matched its sign-off figures (`record`). Sign-off figures come from
 `signoff run signoff/pennon_hdr_eco3.toml` (29 checks, then `drc` alone), the changed-path
 figures from `make changed-paths` (`runs/excerpts/1.3`).
 
@@ -99,7 +84,7 @@ figures from `make changed-paths` (`runs/excerpts/1.3`).
 | cfg_clk insertion, slow | at most 2.7 ns | 406 registers, 1.661 to 2.222 ns | 405, the same | `make clock-tree-report` |
 | power, leakage; static IR drop | 3% per rail | 39.61 mW, 11.41 uW; 0.167% | the same | sign-off |
 | LVS, routing, antenna | clean | clean | clean | sign-off |
-| DRC | clean | 0 markers (862 rules) | 0 markers | sign-off |
+| DRC | clean | 0 markers (862 rules; run R too) | 0 markers | sign-off |
 | scan | 8 chains within one flop, shift passes | 8 chains of 476 to 477, 3,813 flops, shift passes | 3,812 flops | `make scan-sim`, `check_floorplan.py` |
 | spares left | a figure | 952 of 966; farthest `nor2` 301.6 um, other kinds 134 to 182 um | 966; 132.6 to 139.3 um | `make spare-check` |
 | bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs (`lock` new); 100%; 29 of 30 and 18 of 20; lock mutants 14 of 14 | 12 of 12 | sign-off, `make lock-mutants` |
@@ -111,15 +96,11 @@ nets that ECO 3 routed highlighted, all in the configuration registers'
 area at the south of the die.
 
 What 1.3 leaves open or weak (`runs/15_eco3.rst`):
-- The clean `make signoff` of all four releases and `--release` on 1.3
-  have not run to the end.
 - Metal4 and Via3 change as well as Metal1 to Metal3, because two nets of
   1.1's `PHASE_LEVELS` logic that the lock joins carry Metal4.
 - ECO 3 routes in rounds with the router's checker between them, since the
   router applies fewer spacing rules against held special wiring. It needs
-  six rounds. The clean run R repeated them from scratch and rebuilt Q6's
-  database bit for bit, after 1.0 to 1.2 with their releases' SHA-256; its
-  four sign-offs had not ended at this writing.
+  six rounds, which run R repeated bit for bit.
 - Around the write decode, the nearest spare `nor2` is now 301.6 um away.
 
 ### Release 1.2 targets
