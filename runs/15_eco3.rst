@@ -75,6 +75,38 @@ equivalence check. The review cases are V1 to V9 in
        bit 8 loses the term
      - 1056.2, 104.0; 1058.4, 104.0
 
+Wire lengths of the new nets and of the nets that gained a ``LOCK`` pin, on
+run Q6's (and run R's) database. The delays they add are measured, not
+estimated: ``make changed-paths`` reports every changed endpoint (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins
+     - wire (um)
+   * - ``u_csr.lock_q`` (``LOCK``)
+     - 7
+     - 385
+   * - ``eco3_lock_data``, ``eco3_control_write``, ``eco3_lock_write_n``, ``eco3_lock_write``
+     - 2 each
+     - 214, 5, 5, 11
+   * - ``eco3_lock_next_n``, ``eco3_lock_next``
+     - 2 each
+     - 31, 26
+   * - ``eco3_config_open`` (1.0 refusal)
+     - 2
+     - 63
+   * - ``eco3_phase_write`` (``PHASE_LEVELS`` enables), ``eco3_phase_select`` (``bresp``)
+     - 3, 2
+     - 202, 115
+   * - ``eco3_read_lock``, ``eco3_rdata1_next``, ``eco3_rdata9_next_n``, ``eco3_rdata9_next``
+     - 2, 2, 3, 2
+     - 31, 48, 4, 40
+   * - ``clknet_4_15__leaf_cfg_clk_regs``, ``net7674`` (reset), ``eco1_scan_enable_0_15_net``
+     - 8, 6, 4
+     - 130, 167, 438
+
 Routing: ``LOCK`` and the two rebuilt read bits route from ``cfg5`` into
 1.1's ``PHASE_LEVELS`` logic, 250 to 400 um away, and the scan enable comes
 from ``eco1_scan_enable_0_15_net``, about 350 um away, since every scan
