@@ -375,7 +375,8 @@ CI
 
 ``.ci/run`` in a clean clone of cabd568, with an empty HOME, passed 14 of 14
 steps from 02:00 to 02:16 UTC, the three 1.3 steps included
-(``eco3-function`` and ``lock-mutants``: 14 of 14 mutants killed).
+(``eco3-function`` and ``lock-mutants``: 14 of 14 mutants killed). It passed
+14 of 14 again in a clean clone of 96f52ea, from 06:08 to 06:24 UTC.
 
 Not checked in these runs
 -------------------------
