@@ -61,7 +61,7 @@
       "+test=random_b",
       "+test=errors",
       "+test=update",
-      "+test=regmap",
+      "+test=lock",
       "+test=refused",
       "+test=pix_reset",
       "+test=cfg_reset",

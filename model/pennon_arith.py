@@ -34,6 +34,13 @@ def black_clip(sample, black, clip):
     return max(sample - black, 0)
 
 
+def black_level(cfg, row, column):
+    """Black level of the sample at frame row and column."""
+    if cfg["phase_en"]:
+        return cfg["black_phase"][2 * (row % 2) + column % 2]
+    return cfg["black"]
+
+
 def exposure_row(rows, y, height, cfg, filters):
     """Luma, pair chroma and clip flags of output row y for one exposure.
 

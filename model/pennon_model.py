@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from pennon_arith import black_clip, output_row, pack_beat
+from pennon_arith import black_clip, black_level, output_row, pack_beat
 
 WAIT, ROWS, REPLAY = "WAIT", "ROWS", "REPLAY"
 
@@ -10,8 +10,11 @@ ORDER, LENGTH, EXTRA, EARLY_SOF, REPLAY_SOF, REFUSED, NOCONFIG = range(7)
 STATUS_NAMES = ["ORDER", "LENGTH", "EXTRA", "EARLY_SOF", "REPLAY_SOF", "REFUSED", "NOCONFIG"]
 CONFIGURED_BIT = 8
 FRAME_OPEN_BIT = 9
+LOCK_BIT = 1
 
 OKAY, SLVERR = 0, 2
+
+REVISION = 2
 
 # upper bound on the output latency L assumed when spacing status reads after refused beats
 LATENCY_BOUND = 64
@@ -33,6 +36,8 @@ REGISTER_BITS = {
     0x18: 0x00007FFF,
     0x1C: 0x000F0FFF,
     0x20: 0x0001FFFF,
+    0x34: 0x8FFF0FFF,
+    0x38: 0x0FFF0FFF,
 }
 
 
@@ -66,6 +71,8 @@ def reset_registers(filters):
         0x18: 256,
         0x1C: 3584 | (3 << 16),
         0x20: 512,
+        0x34: 64 | (64 << 16),
+        0x38: 64 | (64 << 16),
     }
     for k in range(filters):
         for m, word in enumerate(coeff_words(RESET_COEFF[k])):
@@ -108,6 +115,9 @@ def decode(regs, filters):
         "knee": regs[0x1C] & 0xFFF,
         "knee_shift": (regs[0x1C] >> 16) & 0xF,
         "motion_threshold": regs[0x20] & 0x1FFFF,
+        "black_phase": [regs[0x34] & 0xFFF, (regs[0x34] >> 16) & 0xFFF,
+                        regs[0x38] & 0xFFF, (regs[0x38] >> 16) & 0xFFF],
+        "phase_en": (regs[0x34] >> 31) & 1,
         "coeff": coeff,
     }
 
@@ -179,6 +189,7 @@ class Block:
         self.update = 0
         self.update_clear = None
         self.update_cleared = None
+        self.lock = 0
         self.beats = []
         self.next_beat = 0
         self.last_accept = 0
@@ -295,6 +306,7 @@ class Block:
 
         word_before = self.status_word()
         update_before = self.update
+        lock_before = self.lock
         regs_before = dict(self.regs)
 
         # UPDATE clears on the first cfg_clk edge after a shadow load
@@ -334,7 +346,7 @@ class Block:
         # configuration ops sample the state from before this edge
         while self.ops and self.ops[0].effect <= n:
             op = self.ops.pop(0)
-            self.run_op(n, op, word_before, update_before)
+            self.run_op(n, op, word_before, update_before, lock_before)
 
         if self.pix_reset_a1 == n:
             self.pix_reset_edge(n)
@@ -362,7 +374,8 @@ class Block:
         cfg = self.frame.cfg
         width = cfg["width"]
         column = len(row["values"])
-        row["values"].append(black_clip(beat.data, cfg["black"], cfg["clip"]))
+        black = black_level(cfg, self.frame.row, column)
+        row["values"].append(black_clip(beat.data, black, cfg["clip"]))
         row["ticks"].append(n)
         if beat.last and column < width - 1:
             self.set_status(n, LENGTH)
@@ -511,13 +524,16 @@ class Block:
         self.log.append((n, "pix reset"))
 
     def cfg_reset_edge(self, n):
+        # LOCK clears after a1 in the design, one edge before the registers, but the slave takes
+        # no transfer until e3, so clearing it here on a2 looks the same from the ports.
         self.regs = reset_registers(self.filters)
         self.update = 0
         self.update_clear = None
+        self.lock = 0
         self.log.append((n, "cfg reset"))
 
     # configuration ops
-    def run_op(self, n, op, word_before, update_before):
+    def run_op(self, n, op, word_before, update_before, lock_before):
         if op.kind in ("pix_reset", "scan_reset", "both_reset"):
             self.pix_reset_a1 = n + 1
             self.pix_reset_e2 = n + op.length + 2
@@ -530,13 +546,13 @@ class Block:
         if self.cfg_idle and self.cfg_idle[0] <= op.cycle < self.cfg_idle[1]:
             raise Ambiguous(f"transfer at {op.cycle} while cfg_rst_n holds the master")
         if op.kind in ("read", "write_read"):
-            op.rdata, op.rresp, mask = self.read(n, op.addr, word_before, update_before)
+            op.rdata, op.rresp, mask = self.read(n, op.addr, word_before, update_before, lock_before)
             if op.expect is not None:
                 op.rdata = op.expect
             elif not op.loose:
                 op.rmask &= mask
         if op.kind in ("write", "write_read"):
-            op.bresp = self.write(n, op.addr, op.data, op.strobe, op.loose, update_before)
+            op.bresp = self.write(n, op.addr, op.data, op.strobe, op.loose, update_before, lock_before)
 
     def uncertain_bits(self, n):
         # REFUSED follows the output latency L, which the vectors do not assume
@@ -546,19 +562,19 @@ class Block:
                 mask |= 1 << bit
         return mask
 
-    def read(self, n, addr, word_before, update_before):
+    def read(self, n, addr, word_before, update_before, lock_before=0):
         addr &= 0xFC
         if addr == 0x00:
-            return update_before, OKAY, 0xFFFFFFFF
+            return update_before | (lock_before << LOCK_BIT), OKAY, 0xFFFFFFFF
         if addr == 0x04:
             return word_before, OKAY, 0xFFFFFFFF & ~self.uncertain_bits(n)
         if addr == 0x24:
-            return self.filters, OKAY, 0xFFFFFFFF
+            return self.filters | (REVISION << 8), OKAY, 0xFFFFFFFF
         if register_bits(addr, self.filters) is not None:
             return self.regs[addr], OKAY, 0xFFFFFFFF
         return 0, SLVERR, 0xFFFFFFFF
 
-    def write(self, n, addr, data, strobe, loose, update_before):
+    def write(self, n, addr, data, strobe, loose, update_before, lock_before=0):
         addr &= 0xFC
         lanes = 0
         for b in range(4):
@@ -568,6 +584,8 @@ class Block:
             # the clear of a shadow load wins over a write on its own edge
             if strobe & 1 and data & 1 and self.update_cleared != n:
                 self.update = 1
+            if strobe & 1 and data >> LOCK_BIT & 1:
+                self.lock = 1
             return OKAY
         if addr == 0x04:
             # the clear itself is applied at the start of the edge, in step()
@@ -577,7 +595,8 @@ class Block:
         bits = register_bits(addr, self.filters)
         if bits is None:
             return SLVERR
-        if update_before:
+        # LOCK guards the same registers as UPDATE, until cfg_rst_n
+        if update_before or lock_before:
             return SLVERR
         value = ((self.regs[addr] & ~lanes) | (data & lanes)) & bits
         if addr == 0x08:

@@ -9,8 +9,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from pennon_arith import exposure_row, merge, rnd, black_clip  # noqa: E402
-from pennon_model import decode, reset_registers  # noqa: E402
+from pennon_arith import exposure_row, merge, rnd, black_clip, black_level  # noqa: E402
+from pennon_model import Block, OKAY, SLVERR, decode, reset_registers  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 
@@ -26,6 +26,107 @@ def test_black_and_clip():
     assert black_clip(10, 64, 4095) == 0
     assert black_clip(0xF000 | 1064, 64, 4095) == 1000
     assert black_clip(3000, 64, 3000) == 4095
+
+
+def test_phase_levels():
+    cfg = decode(reset_registers(2), 2)
+    cfg.update(black=64, black_phase=[60, 200, 1000, 3000])
+    assert [black_level(cfg, y, x) for y in (0, 1) for x in (0, 1)] == [64] * 4
+    cfg["phase_en"] = 1
+    assert [black_level(cfg, y, x) for y in (4, 7) for x in (10, 3)] == [60, 200, 1000, 3000]
+    assert black_clip(2999, black_level(cfg, 1, 1), 4095) == 0
+    assert black_clip(3500, black_level(cfg, 1, 1), 3500) == 4095
+    assert black_clip(3499, black_level(cfg, 0, 0), 3500) == 3439
+
+
+def test_phase_registers():
+    block = Block(3, 3)
+    assert block.read(11, 0x24, 0, 0)[:2] == (0x203, OKAY)
+    assert block.read(11, 0x34, 0, 0)[:2] == (0x00400040, OKAY)
+    assert block.read(11, 0x38, 0, 0)[:2] == (0x00400040, OKAY)
+    assert block.write(11, 0x34, 0xFFFFFFFF, 0xF, False, 0) == OKAY
+    assert block.write(11, 0x38, 0xFFFFFFFF, 0xF, False, 0) == OKAY
+    assert block.regs[0x34] == 0x8FFF0FFF and block.regs[0x38] == 0x0FFF0FFF
+    assert block.write(11, 0x34, 0, 0x8, False, 0) == OKAY
+    assert block.regs[0x34] == 0x00FF0FFF
+
+    # refused while UPDATE is set
+    assert block.write(11, 0x34, 0, 0xF, False, 1) == SLVERR
+    assert block.write(11, 0x38, 0, 0xF, False, 1) == SLVERR
+    assert block.regs[0x34] == 0x00FF0FFF and block.regs[0x38] == 0x0FFF0FFF
+
+    block.cfg_reset_edge(11)
+    assert block.regs[0x34] == 0x00400040 and block.regs[0x38] == 0x00400040
+    assert block.write(11, 0x24, 0, 0xF, False, 0) == SLVERR
+
+
+def test_lock():
+    block = Block(2, 3)
+    words = dict(reset_registers(2))
+    configuration = sorted(words)
+    assert len(configuration) == 15
+
+    # a write with strobe bit 0 clear does not set LOCK
+    assert block.write(11, 0x00, 0xFFFFFFFF, 0xE, False, 0) == OKAY
+    assert block.lock == 0 and block.update == 0
+    assert block.write(11, 0x10, 99, 0xF, False, 0, block.lock) == OKAY
+    words[0x10] = 99
+
+    # LOCK and UPDATE set by one write, CONTROL reads both
+    assert block.write(11, 0x00, 3, 0x1, False, 0) == OKAY
+    assert block.lock == 1 and block.update == 1
+    assert block.read(13, 0x00, 0, 1, 1)[:2] == (3, OKAY)
+    assert block.read(13, 0x00, 0, 0, 1)[:2] == (2, OKAY)
+
+    # every configuration word refused, CONTROL and STATUS taken, writes of 0 keep LOCK
+    for addr in configuration:
+        assert block.write(13, addr, 0, 0xF, False, 0, 1) == SLVERR
+    assert block.regs == words
+    assert block.write(13, 0x04, 0x7F, 0xF, False, 0, 1) == OKAY
+    for strobe in (0xF, 0xE):
+        assert block.write(13, 0x00, 0, strobe, False, 0, 1) == OKAY
+        assert block.lock == 1
+
+    # pix_rst_n keeps LOCK, cfg_rst_n clears it with the registers
+    block.reset_pix()
+    assert block.lock == 1
+    block.cfg_reset_edge(15)
+    assert block.lock == 0 and block.regs == reset_registers(2)
+    assert block.write(17, 0x10, 99, 0xF, False, 0, block.lock) == OKAY
+
+
+def test_phase_in_frame():
+    width, height = 8, 5
+    cfg = gen_cases.fields(width=width, height=height, black=64, clip=3000,
+                           black_phase=[60, 200, 1000, 3000], phase_en=1)
+    case = gen_cases.Case("phase", 2, 1)
+    for addr, word in gen_cases.phase_words(cfg):
+        case.write(addr, word)
+    case.program(cfg)
+    raw = [[100 * y + 500 * (x % 2) + 2000 * (y % 2) for x in range(width)] for y in range(height)]
+    raw[2][3] = 3000
+    case.frame(raw, raw, lengths={(1, 0): 3, (3, 1): width + 4})
+    frame = case.m.frame
+    levels = cfg["black_phase"]
+    for y in range(height):
+        for short, rows in ((0, frame.long_rows), (1, frame.short_rows)):
+            for x in range(width):
+                if (y, short) == (1, 0) and x >= 3:
+                    expected = 0
+                elif raw[y][x] >= 3000:
+                    expected = 4095
+                else:
+                    expected = max(raw[y][x] - levels[2 * (y % 2) + x % 2], 0)
+                assert rows[y][x] == expected, (y, short, x)
+
+
+def test_phase_en_clear_is_release_1_0():
+    cfg = decode(reset_registers(2), 2)
+    cfg.update(black=123, black_phase=[0, 4095, 17, 900], phase_en=0)
+    for sample in (0, 122, 123, 124, 2999, 4095):
+        for y in (0, 1):
+            for x in (0, 1):
+                assert black_clip(sample, black_level(cfg, y, x), 3000) == black_clip(sample, 123, 3000)
 
 
 def test_flat_red_patch():

@@ -3,6 +3,7 @@
 // and a start of frame in the pixel domain copies them all into the shadows while
 // UPDATE holds the configuration still. STATUS bits live in the pixel domain, and
 // every signal that crosses between the clocks comes straight from a register.
+// CONTROL.LOCK (release 1.3) refuses configuration writes until cfg_rst_n.
 module hdr_csr #(
     parameter int FILTERS = 3
 ) (
@@ -55,6 +56,8 @@ module hdr_csr #(
     output logic [3:0]             knee_shift,
     output logic [16:0]            motion_threshold,
     output logic [FILTERS*72-1:0]  coeff,
+    output logic [47:0]            phase_black,
+    output logic                   phase_enable,
     output logic                   update_pending,
     output logic                   shadow_ack_busy
 );
@@ -70,6 +73,8 @@ module hdr_csr #(
     localparam logic [5:0] WORD_KNEE            = 6'd7;
     localparam logic [5:0] WORD_MOTION          = 6'd8;
     localparam logic [5:0] WORD_INFO            = 6'd9;
+    localparam logic [5:0] WORD_PHASE_LEVELS0   = 6'd13;
+    localparam logic [5:0] WORD_PHASE_LEVELS1   = 6'd14;
     localparam logic [5:0] WORD_COEFF           = 6'd16;
 
     // reset values
@@ -86,6 +91,8 @@ module hdr_csr #(
     localparam logic [11:0] RESET_KNEE            = 12'd3584;
     localparam logic [3:0]  RESET_KNEE_SHIFT      = 4'd3;
     localparam logic [16:0] RESET_MOTION          = 17'd512;
+    localparam logic [11:0] RESET_PHASE_BLACK     = 12'd64;
+    localparam logic [7:0]  REVISION              = 8'd2;
 
     // coefficient c_j of filter k in byte 9k + j
     localparam logic [287:0] RESET_COEFF_ALL = {
@@ -180,6 +187,7 @@ module hdr_csr #(
 
     // configuration registers
     logic                  update_q;
+    logic                  lock_q;
     logic [8:0]            width4_q;
     logic [10:0]           height_q;
     logic [11:0]           black_q;
@@ -194,6 +202,11 @@ module hdr_csr #(
     logic [3:0]            knee_shift_q;
     logic [16:0]           motion_q;
     logic [FILTERS*72-1:0] coeff_q;
+    logic [11:0]           black_p0_q;
+    logic [11:0]           black_p1_q;
+    logic [11:0]           black_p2_q;
+    logic [11:0]           black_p3_q;
+    logic                  phase_enable_q;
     logic [6:0]            status_q;
     logic                  shadow_ack_q;
 
@@ -206,6 +219,9 @@ module hdr_csr #(
     logic [31:0] knee_image;
     logic [31:0] motion_image;
     logic [31:0] status_image;
+    logic [31:0] phase_levels0_image;
+    logic [31:0] phase_levels1_image;
+    logic [31:0] info_image;
 
     assign frame_size_image      = {5'd0, height_q, 7'd0, width4_q};
     assign levels_image          = {4'd0, clip_q, 4'd0, black_q};
@@ -215,6 +231,9 @@ module hdr_csr #(
     assign knee_image            = {12'd0, knee_shift_q, 4'd0, knee_q};
     assign motion_image          = {15'd0, motion_q};
     assign status_image          = {22'd0, frame_open, configured, 1'b0, status_q};
+    assign phase_levels0_image   = {phase_enable_q, 3'd0, black_p1_q, 4'd0, black_p0_q};
+    assign phase_levels1_image   = {4'd0, black_p3_q, 4'd0, black_p2_q};
+    assign info_image            = {16'd0, REVISION, 8'(FILTERS)};
 
     // write decode and refusal
     logic        coeff_word_hit;
@@ -233,7 +252,10 @@ module hdr_csr #(
         end
     end
 
-    assign config_word_hit   = (write_word >= WORD_FRAME_SIZE && write_word <= WORD_MOTION) | coeff_word_hit;
+    assign config_word_hit   = (write_word >= WORD_FRAME_SIZE && write_word <= WORD_MOTION)
+                             | write_word == WORD_PHASE_LEVELS0
+                             | write_word == WORD_PHASE_LEVELS1
+                             | coeff_word_hit;
     assign frame_size_merged = apply_strobe(frame_size_image, write_data, write_strobe);
     assign frame_size_bad    = frame_size_merged[8:0] < 9'd2
                              || frame_size_merged[8:0] > 9'd320
@@ -244,7 +266,7 @@ module hdr_csr #(
             write_refused = 1'b0;
         end else if (!config_word_hit) begin
             write_refused = 1'b1;
-        end else if (update_q) begin
+        end else if (update_q || lock_q) begin
             write_refused = 1'b1;
         end else begin
             write_refused = (write_word == WORD_FRAME_SIZE) && frame_size_bad;
@@ -263,6 +285,20 @@ module hdr_csr #(
             update_q <= 1'b0;
         end else if (update_set) begin
             update_q <= 1'b1;
+        end
+    end
+
+    // LOCK, set by software and cleared only by cfg_rst_n. Its reset acts as
+    // the synchronized reset falls, which no transfer can see before e3.
+    logic lock_set;
+
+    assign lock_set = write_fire && write_word == WORD_CONTROL && write_strobe[0] && write_data[1];
+
+    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            lock_q <= 1'b0;
+        end else if (lock_set) begin
+            lock_q <= 1'b1;
         end
     end
 
@@ -287,6 +323,8 @@ module hdr_csr #(
     logic alias_threshold_clk;
     logic knee_clk;
     logic motion_clk;
+    logic phase_levels0_clk;
+    logic phase_levels1_clk;
 
     hdr_clock_gate u_frame_size_gate (
         .clk      (cfg_clk),
@@ -337,12 +375,28 @@ module hdr_csr #(
         .gated_clk(motion_clk)
     );
 
+    hdr_clock_gate u_phase_levels0_gate (
+        .clk      (cfg_clk),
+        .enable   ((write_accept && write_word == WORD_PHASE_LEVELS0) || !cfg_rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(phase_levels0_clk)
+    );
+
+    hdr_clock_gate u_phase_levels1_gate (
+        .clk      (cfg_clk),
+        .enable   ((write_accept && write_word == WORD_PHASE_LEVELS1) || !cfg_rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(phase_levels1_clk)
+    );
+
     logic [31:0] levels_merged;
     logic [31:0] ratio_merged;
     logic [31:0] alias_merged;
     logic [31:0] alias_threshold_merged;
     logic [31:0] knee_merged;
     logic [31:0] motion_merged;
+    logic [31:0] phase_levels0_merged;
+    logic [31:0] phase_levels1_merged;
 
     assign levels_merged          = apply_strobe(levels_image, write_data, write_strobe);
     assign ratio_merged           = apply_strobe(ratio_image, write_data, write_strobe);
@@ -350,6 +404,8 @@ module hdr_csr #(
     assign alias_threshold_merged = apply_strobe(alias_threshold_image, write_data, write_strobe);
     assign knee_merged            = apply_strobe(knee_image, write_data, write_strobe);
     assign motion_merged          = apply_strobe(motion_image, write_data, write_strobe);
+    assign phase_levels0_merged   = apply_strobe(phase_levels0_image, write_data, write_strobe);
+    assign phase_levels1_merged   = apply_strobe(phase_levels1_image, write_data, write_strobe);
 
     always_ff @(posedge frame_size_clk) begin
         if (!cfg_rst_n) begin
@@ -419,6 +475,28 @@ module hdr_csr #(
         end
     end
 
+    always_ff @(posedge phase_levels0_clk) begin
+        if (!cfg_rst_n) begin
+            black_p0_q     <= RESET_PHASE_BLACK;
+            black_p1_q     <= RESET_PHASE_BLACK;
+            phase_enable_q <= 1'b0;
+        end else begin
+            black_p0_q     <= phase_levels0_merged[11:0];
+            black_p1_q     <= phase_levels0_merged[27:16];
+            phase_enable_q <= phase_levels0_merged[31];
+        end
+    end
+
+    always_ff @(posedge phase_levels1_clk) begin
+        if (!cfg_rst_n) begin
+            black_p2_q <= RESET_PHASE_BLACK;
+            black_p3_q <= RESET_PHASE_BLACK;
+        end else begin
+            black_p2_q <= phase_levels1_merged[11:0];
+            black_p3_q <= phase_levels1_merged[27:16];
+        end
+    end
+
     // coefficient words: m = 0 and 1 hold four coefficients, m = 2 only c8
     for (genvar k = 0; k < FILTERS; k++) begin : g_filter
         for (genvar m = 0; m < 3; m++) begin : g_word
@@ -474,7 +552,7 @@ module hdr_csr #(
         read_image = 32'd0;
         read_hit   = 1'b1;
         case (read_word)
-            WORD_CONTROL:         read_image = {31'd0, update_q};
+            WORD_CONTROL:         read_image = {30'd0, lock_q, update_q};
             WORD_STATUS:          read_image = status_image;
             WORD_FRAME_SIZE:      read_image = frame_size_image;
             WORD_LEVELS:          read_image = levels_image;
@@ -483,7 +561,9 @@ module hdr_csr #(
             WORD_ALIAS_THRESHOLD: read_image = alias_threshold_image;
             WORD_KNEE:            read_image = knee_image;
             WORD_MOTION:          read_image = motion_image;
-            WORD_INFO:            read_image = 32'(FILTERS);
+            WORD_INFO:            read_image = info_image;
+            WORD_PHASE_LEVELS0:   read_image = phase_levels0_image;
+            WORD_PHASE_LEVELS1:   read_image = phase_levels1_image;
             default: begin
                 read_hit = 1'b0;
                 for (int k = 0; k < FILTERS; k++) begin
@@ -587,6 +667,8 @@ module hdr_csr #(
             knee_shift       <= RESET_KNEE_SHIFT;
             motion_threshold <= RESET_MOTION;
             coeff            <= RESET_COEFF;
+            phase_black      <= {4{RESET_PHASE_BLACK}};
+            phase_enable     <= 1'b0;
         end else begin
             width4           <= width4_q;
             height           <= height_q;
@@ -602,6 +684,8 @@ module hdr_csr #(
             knee_shift       <= knee_shift_q;
             motion_threshold <= motion_q;
             coeff            <= coeff_q;
+            phase_black      <= {black_p3_q, black_p2_q, black_p1_q, black_p0_q};
+            phase_enable     <= phase_enable_q;
         end
     end
 

@@ -21,6 +21,8 @@ module hdr_ingress (
     input  logic [10:0] height,
     input  logic [11:0] black,
     input  logic [11:0] clip,
+    input  logic [47:0] phase_black,
+    input  logic        phase_enable,
     input  logic        update_pending,
     input  logic        shadow_ack_busy,
     output logic        shadow_load,
@@ -443,11 +445,20 @@ module hdr_ingress (
         delay_raw_q         <= beat_raw_q;
     end
 
+    // black level of the sample's Bayer phase
+    logic [1:0]  bayer_phase;
+    logic [11:0] phase_level;
+    logic [11:0] sample_black;
+
+    assign bayer_phase  = {delay_row_q[0], delay_column_q[0]};
+    assign phase_level  = phase_black[12 * bayer_phase +: 12];
+    assign sample_black = phase_enable ? phase_level : black;
+
     // black level and clip
     logic [12:0] above_black;
     logic [11:0] level;
 
-    assign above_black = {1'b0, delay_raw_q} - {1'b0, black};
+    assign above_black = {1'b0, delay_raw_q} - {1'b0, sample_black};
 
     always_comb begin
         if (delay_zero_q) begin

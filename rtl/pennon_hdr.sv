@@ -62,6 +62,8 @@ module pennon_hdr #(
     logic [10:0]           height;
     logic [11:0]           black;
     logic [11:0]           clip;
+    logic [47:0]           phase_black;
+    logic                  phase_enable;
     logic [10:0]           ratio;
     logic [3:0]            shift_a;
     logic [3:0]            shift_b;
@@ -110,6 +112,8 @@ module pennon_hdr #(
         .height          (height),
         .black           (black),
         .clip            (clip),
+        .phase_black     (phase_black),
+        .phase_enable    (phase_enable),
         .update_pending  (update_pending),
         .shadow_ack_busy (shadow_ack_busy),
         .shadow_load     (shadow_load),
@@ -367,6 +371,8 @@ module pennon_hdr #(
         .knee_shift      (knee_shift),
         .motion_threshold(motion_threshold),
         .coeff           (coeff),
+        .phase_black     (phase_black),
+        .phase_enable    (phase_enable),
         .update_pending  (update_pending),
         .shadow_ack_busy (shadow_ack_busy)
     );

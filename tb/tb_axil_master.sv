@@ -46,6 +46,7 @@ module tb_axil_master (
     int           axi_op;
     int           reset_op;
     string        test;
+    string        cases;
     logic         verbose;
 
     // transaction in progress
@@ -155,6 +156,8 @@ module tb_axil_master (
         d_rresp_q = '0;
         if (!$value$plusargs("test=%s", test))
             test = "none";
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases";
         verbose = $test$plusargs("verbose");
     end
 
@@ -344,8 +347,9 @@ module tb_axil_master (
                     if (info_pending) begin
                         filters = d_rdata_q[3:0];
                         info_pending = 1'b0;
-                        $display("axil: INFO reads FILTERS = %0d", d_rdata_q);
-                        if (d_rresp_q != 2'b00 || !(d_rdata_q inside {32'd2, 32'd3, 32'd4}))
+                        $display("axil: INFO reads FILTERS = %0d, REVISION = %0d", d_rdata_q[3:0], d_rdata_q[15:8]);
+                        if (d_rresp_q != 2'b00 || !(d_rdata_q[3:0] inside {4'd2, 4'd3, 4'd4})
+                                || d_rdata_q[15:8] != 8'd2 || (d_rdata_q & 32'hFFFF00F0) != 0)
                             fail($sformatf("INFO read %h resp %0d", d_rdata_q, d_rresp_q));
                         else
                             load_ops();
@@ -448,7 +452,7 @@ module tb_axil_master (
     end
 
     task automatic load_ops();
-        $readmemh($sformatf("tests/cases/%0s/cfg_f%0d.hex", test, filters), ops);
+        $readmemh($sformatf("%0s/%0s/cfg_f%0d.hex", cases, test, filters), ops);
         op_count = int'(ops[0][31:0]);
         if (op_count <= 0 || op_count > OPS || ops[op_count][95:92] != END) begin
             fail($sformatf("no op list for test %0s FILTERS %0d", test, filters));

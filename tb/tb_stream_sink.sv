@@ -33,6 +33,7 @@ module tb_stream_sink (
     int unsigned  row_first;
     int           row_beats;
     string        test;
+    string        cases;
 
     initial begin
         errors = 0;
@@ -50,6 +51,8 @@ module tb_stream_sink (
         m_axis_tready = 1'b1;
         if (!$value$plusargs("test=%s", test))
             test = "none";
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases";
     end
 
     function automatic int unsigned due(input int index);
@@ -63,7 +66,7 @@ module tb_stream_sink (
         logic         present;
 
         if (start && !loaded) begin
-            $readmemh($sformatf("tests/cases/%0s/out_f%0d.hex", test, filters), expected);
+            $readmemh($sformatf("%0s/%0s/out_f%0d.hex", cases, test, filters), expected);
             beat_count = int'(expected[0]);
             loaded = 1'b1;
             if (beat_count < 0 || beat_count > BEATS) begin

@@ -28,6 +28,7 @@ module tb_stream_source (
     logic        expect_ready;
     logic        checking;
     string       test;
+    string       cases;
 
     initial begin
         errors = 0;
@@ -45,8 +46,10 @@ module tb_stream_source (
         s_axis_tlast = 1'b0;
         if (!$value$plusargs("test=%s", test))
             test = "none";
-        $readmemh($sformatf("tests/cases/%0s/stim.hex", test), stim);
-        $readmemh($sformatf("tests/cases/%0s/ready.hex", test), ready_trace);
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases";
+        $readmemh($sformatf("%0s/%0s/stim.hex", cases, test), stim);
+        $readmemh($sformatf("%0s/%0s/ready.hex", cases, test), ready_trace);
         beat_count = int'(stim[0]);
         ready_count = int'(ready_trace[0]);
         if (beat_count <= 0 || beat_count > BEATS || ready_count <= 0 || ready_count > TRANSITIONS) begin
