@@ -212,8 +212,11 @@ set by the first shadow load after ``pix_rst_n`` and cleared by
      - first beat
      - result
    * - ``WAIT``
-     - start of frame, ``UPDATE`` set
+     - start of frame, ``UPDATE`` set, no abandoned frame draining
      - shadows load in this cycle, ``UPDATE`` clears, frame starts
+   * - ``WAIT``
+     - start of frame, ``UPDATE`` set, an abandoned frame draining
+     - no load, ``UPDATE`` stays set, frame starts with the present shadows
    * - ``WAIT``
      - start of frame, ``UPDATE`` clear, configured
      - frame starts with the present shadows
@@ -253,7 +256,16 @@ flag when it starts a frame, and sets it when it drops one. A frame dropped
 for want of configuration sets the drop flag as well.
 
 A discarded row gives no column ticks and touches no memory. An abandoned
-frame sends nothing more, apart from output beats already in the pipeline.
+frame sends nothing more, apart from output beats already in the pipeline,
+which are computed on its own configuration. A frame is abandoned by a start
+of frame on a short row in ``ROWS``, accepted in cycle ``A``, and it drains
+until cycle ``A + 56`` inclusive, as the replay drains for 56 cycles after
+its last column. A start of frame in ``WAIT`` during the drain does not load
+the shadows: it is taken as one with ``UPDATE`` clear, so the frame starts
+with the present shadows (or is dropped with ``ORDER`` if its row is short),
+and ``UPDATE`` stays set until a start of frame in ``WAIT`` after the drain.
+A start of frame on a long row in ``ROWS`` abandons the open frame too, but
+loads nothing, so it needs no drain.
 
 After the short row ``H-1`` the state becomes ``REPLAY`` at ``T + 1`` and
 ``WAIT`` at ``T + 4W + 89``. Rows of a frame are counted in pairs, so the
@@ -355,8 +367,8 @@ the update is one cycle long and is never pipelined.
 Blend weights
 ~~~~~~~~~~~~~
 
-The weights are in units of 1/64. With ``sh = SH >> 4`` and ``sv = SV >> 4``
-(the integer parts, no rounding)::
+The weights are in units of 1/64. With ``sh = rnd(SH, 4)`` and
+``sv = rnd(SV, 4)``, from 0 to 16384 (15 bits)::
 
     w_dir = min(64, rnd(max(0, sh + sv - ALIAS_THRESHOLD), GAIN_SHIFT))
     q     = clamp(rnd(sv - sh, DIR_SHIFT) + 4, 0, 8)

@@ -199,21 +199,19 @@ module hdr_alias #(
     end
 
     // Directional share and direction
-    logic [13:0]        smooth_h;
-    logic [13:0]        smooth_v;
-    logic signed [15:0] excess_q;
+    logic signed [16:0] excess_q;
     logic signed [16:0] balance_q;
 
-    assign smooth_h = recursion_h_q[17:4];
-    assign smooth_v = recursion_v_q[17:4];
-
     // The sums are registered ahead of the rounding shifts, so that only the
-    // two adders follow the recursion state in its cycle. The excess lies
-    // between -32767 and 32766, so 16 bits hold it.
+    // two adders follow the recursion state in its cycle. sh and sv are the
+    // states rounded to integers, and their rounding bits enter the sums as
+    // carry-ins. The excess lies between -32767 and 32768.
     always_ff @(posedge gated_clk) begin
-        excess_q <= 16'($signed({3'b000, smooth_h}) + $signed({3'b000, smooth_v})
-                        - $signed({2'b00, alias_threshold}));
-        balance_q <= $signed({3'b000, smooth_v}) - $signed({3'b000, smooth_h});
+        excess_q <= $signed({3'b000, recursion_h_q[17:4]}) + $signed({3'b000, recursion_v_q[17:4]})
+                  - $signed({2'b00, alias_threshold})
+                  + $signed({16'd0, recursion_h_q[3]}) + $signed({16'd0, recursion_v_q[3]});
+        balance_q <= $signed({3'b000, recursion_v_q[17:4]}) - $signed({3'b000, recursion_h_q[17:4]})
+                   + $signed({16'd0, recursion_v_q[3]}) - $signed({16'd0, recursion_h_q[3]});
     end
 
     logic signed [16:0] gain;
@@ -221,7 +219,7 @@ module hdr_alias #(
     logic [6:0]         directional_q;
     logic [3:0]         direction_q;
 
-    assign gain = round_shift(excess_q[15] ? 17'sd0 : 17'(excess_q), gain_shift);
+    assign gain = round_shift(excess_q[16] ? 17'sd0 : excess_q, gain_shift);
     assign lean = round_shift(balance_q, dir_shift) + 17'sd4;
 
     always_ff @(posedge gated_clk) begin

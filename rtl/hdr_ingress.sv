@@ -7,7 +7,8 @@
 // to the frame's first sample.
 module hdr_ingress (
     input  logic        clk,
-    // tready takes the reset as data, every other flop as an asynchronous clear
+    // tready and the frame state take the reset as data, every other flop as
+    // an asynchronous clear
     /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
     /* verilator lint_on SYNCASYNCNET */
@@ -70,6 +71,7 @@ module hdr_ingress (
     logic        replay_columns_q;
     logic [1:0]  replay_count_q;
     logic        replay_final_q;
+    logic [5:0]  drain_q;
 
     // beat
     logic accept;
@@ -87,8 +89,9 @@ module hdr_ingress (
     assign beat_last     = s_axis_tlast;
 
     // An UPDATE still high while the last load is acknowledged is already
-    // used up, so it must not load the shadows a second time.
-    assign update_set = update_pending & !shadow_ack_busy;
+    // used up, so it must not load the shadows a second time. Nor may it load
+    // them while an abandoned frame still has beats in the pipeline.
+    assign update_set = update_pending & !shadow_ack_busy & (drain_q == 6'd0);
 
     // first beat of a row
     logic row_start;
@@ -262,12 +265,44 @@ module hdr_ingress (
         end
     end
 
-    // frame state and row bookkeeping
+    // Frame state and configured flag. Both are read on cfg_clk as STATUS, so
+    // they take the reset as data and their outputs are masked by it.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frame_state_q <= STATE_WAIT;
+            configured_q  <= 1'b0;
+        end else begin
+            if (load) begin
+                configured_q <= 1'b1;
+            end
+            if (frame_start) begin
+                frame_state_q <= STATE_ROWS;
+            end else if (abandon) begin
+                frame_state_q <= STATE_WAIT;
+            end else if (frame_end) begin
+                frame_state_q <= STATE_REPLAY;
+            end else if (replay_wait_q == 6'd1 && replay_final_q) begin
+                frame_state_q <= STATE_WAIT;
+            end
+        end
+    end
+
+    // An abandoned frame drains for as long as the replay does after its
+    // last column.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_state_q  <= STATE_WAIT;
+            drain_q <= '0;
+        end else if (abandon) begin
+            drain_q <= 6'd56;
+        end else if (drain_q != 6'd0) begin
+            drain_q <= drain_q - 6'd1;
+        end
+    end
+
+    // row bookkeeping
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             drop_q         <= 1'b0;
-            configured_q   <= 1'b0;
             expect_short_q <= 1'b0;
             next_row_q     <= '0;
             row_q          <= '0;
@@ -278,9 +313,6 @@ module hdr_ingress (
                 drop_q <= 1'b1;
             end else if (drop_clear) begin
                 drop_q <= 1'b0;
-            end
-            if (load) begin
-                configured_q <= 1'b1;
             end
             if (row_start) begin
                 row_q          <= start_row;
@@ -296,15 +328,6 @@ module hdr_ingress (
                 row_q        <= height + {10'd0, replay_count_q[1]};
                 short_q      <= replay_count_q[0];
                 replay_row_q <= 1'b1;
-            end
-            if (frame_start) begin
-                frame_state_q <= STATE_ROWS;
-            end else if (abandon) begin
-                frame_state_q <= STATE_WAIT;
-            end else if (frame_end) begin
-                frame_state_q <= STATE_REPLAY;
-            end else if (replay_wait_q == 6'd1 && replay_final_q) begin
-                frame_state_q <= STATE_WAIT;
             end
         end
     end
@@ -361,8 +384,8 @@ module hdr_ingress (
     // this decision. A cfg_rst_n that clears UPDATE and the registers together
     // then cannot leave a load of reset values behind a pending UPDATE.
     assign shadow_load      = load;
-    assign configured       = configured_q;
-    assign frame_open       = frame_state_q != STATE_WAIT;
+    assign configured       = configured_q & rst_n;
+    assign frame_open       = (frame_state_q != STATE_WAIT) & rst_n;
     assign event_order      = event_q[0];
     assign event_length     = event_q[1];
     assign event_extra      = event_q[2];
