@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pennon_hdr.toml
 
-.PHONY: all model model-test bench mutants coverage fourstate scan-sim ci signoff views integration-tables timing-excerpts clean
+.PHONY: all model model-test bench mutants coverage fourstate rtl-mutants scan-sim ci signoff views integration-tables timing-excerpts clean
 
 all: place
 
@@ -29,6 +29,15 @@ coverage:
 fourstate:
 	bash scripts/fourstate.sh
 
+# Hand-placed mutants of the configuration lock and of the mended frame-state and blend-weight
+# lines, each built in its own copy of the RTL; every one must make a bench run fail, and the
+# unmutated copy must pass.
+RTL_MUTANT_JOBS ?= 4
+
+rtl-mutants:
+	python3 scripts/rtl_mutants.py --list tests/mutants/lock_1_3.txt --rtl rtl --design design.json \
+	    --out build/rtl-mutants/lock --jobs $(RTL_MUTANT_JOBS)
+
 # flush a pattern through the eight scan chains of the newest netlist
 scan-sim:
 	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
@@ -38,9 +47,6 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/flow.mk
--include eco/eco1.mk
--include eco/eco2.mk
--include eco/eco3.mk
 
 # Hand-off views from the final database, rebuilt whole into build/views with at most four
 # sessions at a time. RUN names the run in the manifest.
@@ -52,9 +58,6 @@ views: $(FINAL_ODB) $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR)
 	$(MAKE) --no-print-directory -j 4 -f scripts/views.mk VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(FINAL_GDS)
 	ls -l $(VIEWS_DIR)
-	$(MAKE) --no-print-directory views-1.1
-	$(MAKE) --no-print-directory views-1.2
-	$(MAKE) --no-print-directory views-1.3
 
 # Generated tables of doc/integration.rst, from the views, a timing session on the block at
 # each corner and a sign-off report that holds the ir check.

@@ -15,8 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco finish flow-checks timing-report placement-figure clock-tree-report \
-        routed-timing-report layout-figure signoff-1.0
+.PHONY: synth floorplan place cts route eco spare-plan spares spare-check finish flow-checks timing-report placement-figure clock-tree-report \
+        routed-timing-report layout-figure signoff
 
 synth:
 	$(ORFS) synth
@@ -78,11 +78,54 @@ $(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/ext
 	$(call checked,5_5_eco); \
 	$(call eco_round,5_6_eco,0,1); \
 	$(call checked,5_6_eco); \
+	cp $(FLOW_RESULTS)/$$stem.odb $(FLOW_RESULTS)/5_6_repaired.odb && \
+	cp $(FLOW_RESULTS)/$$stem.sdc $(FLOW_RESULTS)/5_6_repaired.sdc && \
 	cp $(FLOW_RESULTS)/$$stem.odb $(FLOW_RESULTS)/5_route.odb && \
 	cp $(FLOW_RESULTS)/$$stem.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	touch $@
 
-finish: route
+# Spare cells for later metal-only fixes, on the repaired routed database. The plan comes from a
+# query of that database, and make stops if it differs from the committed flow/spare_plan.json
+# (make spare-plan writes it). No placed cell moves and only the tie nets are routed, and
+# extraction then stops make on an open net.
+SPARE_PLAN := flow/spare_plan.json
+
+$(FLOW_OBJECTS)/spare_plan.json: $(FLOW_OBJECTS)/eco.done flow/spare_plan.py scripts/spare_query.tcl
+	ODB=$(FLOW_RESULTS)/5_6_repaired.odb OUT=$(FLOW_OBJECTS)/spare_query.txt \
+	    openroad -exit -no_init -threads 1 scripts/spare_query.tcl > $(FLOW_LOGS)/spare_query.log 2>&1
+	python3 flow/spare_plan.py --query $(FLOW_OBJECTS)/spare_query.txt --out $@.tmp
+	mv $@.tmp $@
+
+spare-plan: $(FLOW_OBJECTS)/spare_plan.json
+	cp $< $(SPARE_PLAN)
+
+spares: $(FLOW_OBJECTS)/spares.done
+
+$(FLOW_OBJECTS)/spares.done: $(FLOW_OBJECTS)/spare_plan.json $(SPARE_PLAN) flow/spares.tcl flow/extract.tcl
+	cmp $(FLOW_OBJECTS)/spare_plan.json $(SPARE_PLAN) \
+	    || { echo "spares: the plan of this database differs from $(SPARE_PLAN)"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_7_spares*
+	SPARES_INPUT=5_6_repaired SPARES_OUTPUT=5_7_spares SPARE_PLAN=$(SPARE_PLAN) \
+	    $(ORFS) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=5_7_spares > /dev/null \
+	    || { grep "ERROR" $(FLOW_LOGS)/5_7_spares.log; exit 1; }
+	grep "FLW-1203" $(FLOW_LOGS)/5_7_spares.log
+	$(call extract_odb,5_7_spares) || { tail -n 2 $(FLOW_LOGS)/5_7_spares_extract.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_7_spares.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_7_spares.sdc $(FLOW_RESULTS)/5_route.sdc
+	touch $@
+
+# The spare check on the final database. SPARE_DOC=doc/integration.rst RUN=X rewrites the spare
+# tables there.
+SPARE_OUT ?= build/spares
+
+spare-check:
+	mkdir -p $(SPARE_OUT)
+	ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(SPARE_OUT)/query.txt openroad -exit -no_init -threads 1 scripts/spare_query.tcl \
+	    > $(SPARE_OUT)/query.log 2>&1 || { tail -n 5 $(SPARE_OUT)/query.log; exit 1; }
+	python3 scripts/check_spares.py --plan $(SPARE_PLAN) --query $(SPARE_OUT)/query.txt \
+	    $(SPARE_ARGS) $(if $(SPARE_DOC),--doc $(SPARE_DOC) --run $(RUN))
+
+finish: route spares
 	$(ORFS) finish
 
 # constraints read cleanly and constrain every endpoint, and the layout keeps to the plan
@@ -145,15 +188,16 @@ doc/figures/layout.png: $(FLOW_RESULTS)/6_final.odb flow/layout_figure.tcl
 	    openroad -no_init -no_splash -gui flow/layout_figure.tcl
 	convert $(FLOW_OBJECTS)/layout_full.png -resize 1400x -colors 64 -strip $@
 
-# The whole sign-off of release 1.0 and the project's own checks on its final layout. Every
-# step runs, and the target fails if any of them does. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off and the project's own checks on the final layout. Every step runs, and the
+# target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LOGS = $(FLOW_REPORTS)/signoff
-signoff-1.0: finish
+signoff: finish
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/pennon_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory -f flow/flow.mk spare-check > $(SIGNOFF_LOGS)/spares.log 2>&1 || status=1; \
+	grep "^FAIL\|^ok\|^spare" $(SIGNOFF_LOGS)/spares.log; \
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-tree-report CLOCK_TREE_STAGE=6_final \
 	    SPEF_DIR=build/signoff/parasitics || status=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk routed-timing-report SPEF_DIR=build/signoff/parasitics || status=1; \

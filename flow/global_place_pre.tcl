@@ -97,7 +97,7 @@ dict for {edge cells} $edges {
             set size [expr {$edge eq "south" ? 2 * $width : $row}]
             set position [expr {max($cursor, $along - $size / 2)}]
             set limit [expr {$edge eq "south" ? [$core xMax] - $inset : $high + $slack}]
-            if {$position + $size > $limit || $position - $along > $slack * 4} {
+            if {$position + $size > $limit || ($edge eq "south" && $position - $along > $slack * 4)} {
                 set offset [expr {$offset + $depth}]
                 set cursor [expr {$low - $slack}]
                 set position [expr {max($cursor, $along - $size / 2)}]

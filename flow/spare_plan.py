@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Plans release 1.2's spare cells from a query of release 1.1's final database.
+"""Plans the spare cells from a query of the repaired routed database.
 
-Writes eco/eco2_plan.json, which eco/eco2.tcl places and scripts/check_spares.py checks.
+Writes flow/spare_plan.json, which flow/spares.tcl places and scripts/check_spares.py checks.
 """
 import argparse
 import json
@@ -93,7 +93,7 @@ def read_query(path):
                 else:
                     query["cells"].append(cell)
     if "dbu" not in query or not query["rows"] or not query["cells"]:
-        sys.exit("eco2_plan: the query has no rows or cells")
+        sys.exit("spare_plan: the query has no rows or cells")
     return query
 
 
@@ -134,10 +134,10 @@ def main():
     cell_area = sum(cell[2] for cell in cells)
     for _, master, _ in KINDS:
         if master not in master_area:
-            sys.exit(f"eco2_plan: 1.1 has no {master}, so its area is unknown")
+            sys.exit(f"spare_plan: the design has no {master}, so its area is unknown")
     for _, master, _ in TIES.values():
         if master not in master_area:
-            sys.exit(f"eco2_plan: 1.1 has no {master}")
+            sys.exit(f"spare_plan: the design has no {master}")
 
     # room held only by fillers, in bins
     columns = int(math.ceil((core[2] - core[0]) / BIN_UM))
@@ -233,7 +233,7 @@ def main():
     while uncovered:
         best = max(range(len(candidates)), key=lambda index: (score[index], -index))
         if score[best] == 0:
-            sys.exit(f"eco2_plan: {len(uncovered)} cells are beyond every candidate centre")
+            sys.exit(f"spare_plan: {len(uncovered)} cells are beyond every candidate centre")
         taken = cover[best] & uncovered
         uncovered -= taken
         centres.append(candidates[best])
@@ -279,7 +279,7 @@ def main():
 
     for index, (x, y, _, name) in enumerate(cells):
         if min(math.hypot(x - cx, y - cy) for cx, cy in centres) > PLAN_RADIUS_UM:
-            sys.exit(f"eco2_plan: {name} is beyond the radius of every centre")
+            sys.exit(f"spare_plan: {name} is beyond the radius of every centre")
 
     # sets of spares by the logic area nearest each centre, at least one each
     served = [0.0] * len(centres)
@@ -362,7 +362,7 @@ def main():
 
     spare_area = sum(cluster["area_um2"] for cluster in clusters)
     plan = {
-        "generated_by": "eco/eco2_plan.py from a query (scripts/spare_query.tcl) of release 1.1's final database",
+        "generated_by": "flow/spare_plan.py from a query (scripts/spare_query.tcl) of the repaired routed database",
         "reach_um": REACH_UM,
         "plan_radius_um": PLAN_RADIUS_UM,
         "tie_fanout": TIE_FANOUT,

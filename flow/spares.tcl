@@ -1,15 +1,15 @@
-# ECO 2 on 1.1's final database: the spare clusters of eco/eco2_plan.json, each cell put in the
-# free row space nearest its cluster's centre, with its inputs on the cluster's tie cells. Fillers
-# give way, no 1.1 cell moves, and only the new tie nets are routed.
+# Spare clusters of the plan on the repaired routed database, each cell put in the free row space
+# nearest its cluster's centre, with its inputs on the cluster's tie cells. Fillers give way, no
+# placed cell moves, and only the new tie nets are routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO2_INPUT).odb 5_1_grt.sdc
+load_design $::env(SPARES_INPUT).odb 5_1_grt.sdc
 package require json
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set file [open $::env(ECO2_PLAN)]
+set file [open $::env(SPARE_PLAN)]
 set plan [json::json2dict [read $file]]
 close $file
 
@@ -242,15 +242,15 @@ utl::info FLW 1203 "[llength $spares] spare and tie cells placed in [llength [di
 check_placement -verbose
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(SPARES_OUTPUT)_drc.rpt -verbose 1
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO2_OUTPUT)_routed.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(SPARES_OUTPUT)_routed.odb
 
 # A neighbour that the router takes off a spare's pins can break an antenna rule on its new
-# route (out_data[16] on Metal3 in run O5). A diode would change a 1.1 net, so such a net gets
+# route (out_data[16] on Metal3 in run O5). A diode would change a placed net, so such a net gets
 # jumpers where the global router finds room, loses its wires and is routed again.
 for {set round 0} {$round < 3} {incr round} {
-    set report $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_antennas_$round.log
+    set report $::env(REPORTS_DIR)/$::env(SPARES_OUTPUT)_antennas_$round.log
     if {![check_antennas -report_file $report]} {
         break
     }
@@ -275,20 +275,20 @@ for {set round 0} {$round < 3} {incr round} {
         }
         utl::info FLW 1208 "Antenna round $round: $name routed again."
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(SPARES_OUTPUT)_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
     utl::error FLW 1204 "Detailed routing of the tie nets left $violations violations."
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO2_OUTPUT)_antennas.log]} {
+if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(SPARES_OUTPUT)_antennas.log]} {
     utl::error FLW 1205 "Antenna violations after the spares."
 }
 
 # Gaps that a removed filler leaves beside a spare are filled again.
-filler_placement -prefix ECO2_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix SPARE_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO2_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO2_OUTPUT).sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(SPARES_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(SPARES_OUTPUT).sdc

@@ -111,3 +111,18 @@ reason = "the blend weights are never negative and sum to 64, so rnd(sum of w_k 
 module = "hdr_merge"
 text = ["luma_result = luma_rounded[20] ? 20'hfffff"]
 reason = "the merged luma is at most rnd(64 * 4095 * 2047, 9) = 1,047,808, below 2^20 - 1, so the 20-bit saturation never acts"
+
+# Faults of release 1.3, each planted again in a copy: the bench or our own crossing check must
+# catch it.
+[[fault]]
+patch = "tests/faults/abandon_load.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/truncated_weights.patch"
+fails = "bench:run/test=random_b"
+
+[[fault]]
+patch = "tests/faults/async_status.patch"
+command = "make reset-crossings"
+says = "frame_state_q"
