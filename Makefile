@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/pennon_hdr.toml
 
-.PHONY: all model model-test bench mutants coverage fourstate rtl-mutants scan-sim ci signoff views integration-tables timing-excerpts clean
+.PHONY: all model model-test bench mutants coverage fourstate reset-crossings rtl-mutants scan-sim ci signoff views integration-tables timing-excerpts clean
 
 all: place
 
@@ -28,6 +28,11 @@ coverage:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# asynchronously reset registers that reach the other clock or a handshake port
+CROSSINGS_DESIGN ?= design.json
+reset-crossings:
+	$(PYTHON) scripts/check_reset_crossings.py --design $(CROSSINGS_DESIGN) --out build/reset_crossings
 
 # Hand-placed mutants of the configuration lock and of the mended frame-state and blend-weight
 # lines, each built in its own copy of the RTL; every one must make a bench run fail, and the
