@@ -34,9 +34,8 @@ CROSSINGS_DESIGN ?= design.json
 reset-crossings:
 	$(PYTHON) scripts/check_reset_crossings.py --design $(CROSSINGS_DESIGN) --out build/reset_crossings
 
-# Hand-placed mutants of the configuration lock and of the mended frame-state and blend-weight
-# lines, each built in its own copy of the RTL; every one must make a bench run fail, and the
-# unmutated copy must pass.
+# Hand-placed mutants of the configuration lock, each built in its own copy of the RTL; every
+# one must make a bench run fail, and the unmutated copy must pass.
 RTL_MUTANT_JOBS ?= 4
 
 rtl-mutants:

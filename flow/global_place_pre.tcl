@@ -89,6 +89,46 @@ dict for {edge cells} $edges {
         }
         set widest [tcl::mathfunc::max {*}[lmap cell $ranked {[[lindex $cell 2] getMaster] getWidth}]]
         set depth [expr {$edge eq "south" ? 2 * $row : 2 * $widest}]
+
+        # On the east and west edges the cells are dealt in turn to just enough lines, so that
+        # each line spreads over the pins even where the pin placer packed them tightly, and a
+        # line that would run past the pins' end is pushed back towards its start.
+        if {$edge ne "south"} {
+            set count [expr {int(ceil([llength $ranked] * $row / double($high - $low + 2 * $slack)))}]
+            for {set line 0} {$line < $count} {incr line} {
+                set members {}
+                for {set index $line} {$index < [llength $ranked]} {incr index $count} {
+                    lappend members [lindex $ranked $index]
+                }
+                set positions {}
+                set cursor [expr {$low - $slack}]
+                foreach cell $members {
+                    set position [expr {max($cursor, [lindex $cell 1] - $row / 2)}]
+                    lappend positions $position
+                    set cursor [expr {$position + $row}]
+                }
+                set ceiling [expr {$high + $slack}]
+                for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+                    set position [expr {min([lindex $positions $index], $ceiling - $row)}]
+                    lset positions $index $position
+                    set ceiling $position
+                }
+                foreach cell $members position $positions {
+                    set inst [lindex $cell 2]
+                    set width [[$inst getMaster] getWidth]
+                    if {$edge eq "east"} {
+                        $inst setLocation [expr {[$core xMax] - $offset - $width}] $position
+                    } else {
+                        $inst setLocation [expr {[$core xMin] + $offset}] $position
+                    }
+                    $inst setPlacementStatus FIRM
+                }
+                set offset [expr {$offset + $depth}]
+                incr lines
+            }
+            continue
+        }
+
         set cursor [expr {$low - $slack}]
         incr lines
         foreach cell $ranked {
