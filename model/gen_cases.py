@@ -300,6 +300,26 @@ def run_workload(c):
 
 
 def run_random(c):
+    random_frames(c)
+    c.finish()
+
+
+def run_random_b(c):
+    random_frames(c)
+
+    # sh and sv round up where SH and SV carry a half or more, as at pixel 2 of output row 0
+    # (SH 3119 and SV 856 in both exposures)
+    cfg = fields(width=16, height=6, shift_a=1, shift_b=2, gain_shift=0, dir_shift=0, alias_threshold=200)
+    c.program(cfg)
+    long_img = [[1200 + 37 * x + 23 * y + 11 * ((x * x + y) % 5) for x in range(16)] for y in range(6)]
+    short_img = [[sample - 900 for sample in row] for row in long_img]
+    c.frame(long_img, short_img)
+    c.settle()
+    c.check_status()
+    c.finish()
+
+
+def random_frames(c):
     for _ in range(7):
         cfg = random_fields(c.rng)
         c.settle()
@@ -319,7 +339,6 @@ def run_random(c):
             c.frame(long_img, short_img, start=start, row_gap=row_gap, beat_gaps=gaps, junk_sof=True)
         c.settle()
         c.check_status()
-    c.finish()
 
 
 def small_frame(c, cfg, kind="noise", **kw):
@@ -1360,7 +1379,7 @@ def run_blanking(c):
 RUNS = {
     "workload": (run_workload, 11, PIX_RESET_EDGES),
     "random_a": (run_random, 21, PIX_RESET_EDGES),
-    "random_b": (run_random, 22, PIX_RESET_EDGES),
+    "random_b": (run_random_b, 22, PIX_RESET_EDGES),
     "errors": (run_errors, 31, PIX_RESET_EDGES),
     "update": (run_update, 41, PIX_RESET_EDGES),
     "lock": (run_lock, 51, PIX_RESET_EDGES),

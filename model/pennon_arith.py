@@ -80,22 +80,7 @@ def exposure_row(rows, y, height, cfg, filters):
     smooth_v = smooth(energy_v.tolist(), cfg["shift_a"], cfg["shift_b"])
 
     # blend weights
-    sh = np.array(smooth_h, dtype=np.int64) >> 4
-    sv = np.array(smooth_v, dtype=np.int64) >> 4
-    w_dir = np.minimum(64, rnd(np.maximum(0, sh + sv - cfg["alias_threshold"]), cfg["gain_shift"]))
-    q = np.clip(rnd(sv - sh, cfg["dir_shift"]) + 4, 0, 8)
-    weights = [64 - w_dir]
-    if filters == 2:
-        weights.append(w_dir)
-    elif filters == 3:
-        w1 = rnd(w_dir * q, 3)
-        weights += [w1, w_dir - w1]
-    else:
-        m = 4 - np.abs(q - 4)
-        w3 = rnd(w_dir * m, 3)
-        r = w_dir - w3
-        w1 = rnd(r * q, 3)
-        weights += [w1, r - w1, w3]
+    weights = blend_weights(smooth_h, smooth_v, cfg, filters)[3]
     acc = np.zeros(width, dtype=np.int64)
     for k in range(filters):
         acc += weights[k] * luma_k[k]
@@ -135,6 +120,27 @@ def smooth(energy, shift_a, shift_b):
             s = min(max(s + t_a + t_b, 0), (1 << 18) - 1)
         state.append(s)
     return state
+
+
+def blend_weights(smooth_h, smooth_v, cfg, filters):
+    """sh, sv, w_dir and the filter weights from the smoothed energies SH and SV."""
+    sh = rnd(np.array(smooth_h, dtype=np.int64), 4)
+    sv = rnd(np.array(smooth_v, dtype=np.int64), 4)
+    w_dir = np.minimum(64, rnd(np.maximum(0, sh + sv - cfg["alias_threshold"]), cfg["gain_shift"]))
+    q = np.clip(rnd(sv - sh, cfg["dir_shift"]) + 4, 0, 8)
+    weights = [64 - w_dir]
+    if filters == 2:
+        weights.append(w_dir)
+    elif filters == 3:
+        w1 = rnd(w_dir * q, 3)
+        weights += [w1, w_dir - w1]
+    else:
+        m = 4 - np.abs(q - 4)
+        w3 = rnd(w_dir * m, 3)
+        r = w_dir - w3
+        w1 = rnd(r * q, 3)
+        weights += [w1, r - w1, w3]
+    return sh, sv, w_dir, weights
 
 
 def merge(long, short, cfg):

@@ -9,7 +9,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from pennon_arith import exposure_row, merge, rnd, black_clip, black_level  # noqa: E402
+from pennon_arith import (  # noqa: E402
+    blend_weights, exposure_row, merge, mirror, output_row, pack_beat, rnd, smooth, black_clip, black_level,
+)
 from pennon_model import Block, OKAY, SLVERR, decode, reset_registers  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -164,6 +166,41 @@ def test_saturating_merge():
     assert c1[0] == 8191 and c2[0] == -8192
     # below the knee the long exposure is taken alone: 100 * 8
     assert luma[1] == 800 and c1[1] == rnd(64 * -4095 * 64, 15)
+
+
+def test_blend_weights_round():
+    # SH = 3119 and SV = 856 at pixel 2 of output row 0, in both exposures
+    width, height = 16, 6
+    cfg = gen_cases.fields(width=width, height=height, shift_a=1, shift_b=2, gain_shift=0, dir_shift=0,
+                           alias_threshold=200)
+    raw = [[1200 + 37 * x + 23 * y + 11 * ((x * x + y) % 5) for x in range(width)] for y in range(height)]
+    assert raw[0][:4] == [1200, 1248, 1318, 1355]
+    rows = {}
+    for offset in (0, 900):
+        stored = {y: [black_clip(sample - offset, cfg["black"], cfg["clip"]) for sample in raw[y]]
+                  for y in range(height)}
+        rows[offset] = stored
+
+        def w(dy, dx, x):
+            return stored[mirror(dy, height)][mirror(x + dx, width)]
+
+        energy_h = [abs(w(0, -1, x) - w(0, 1, x)) + abs(2 * w(0, 0, x) - w(0, -2, x) - w(0, 2, x))
+                    for x in range(width)]
+        energy_v = [abs(w(-1, 0, x) - w(1, 0, x)) + abs(2 * w(0, 0, x) - w(-2, 0, x) - w(2, 0, x))
+                    for x in range(width)]
+        smooth_h = smooth(energy_h, 1, 2)
+        smooth_v = smooth(energy_v, 1, 2)
+        assert (smooth_h[2], smooth_v[2]) == (3119, 856)
+        sh, sv, w_dir, weights = blend_weights(smooth_h, smooth_v, cfg, 2)
+        assert (sh[2], sv[2], w_dir[2], weights[0][2]) == (195, 54, 49, 15)
+
+    # truncated to sh 194 and sv 53, w_dir would be 47 and the beat 9944, -1 and 2
+    luma, c1, c2 = output_row(rows[0], rows[900], 0, height, cfg, 2)
+    assert (luma[2], c1[2], c2[2]) == (9952, -1, 1)
+    assert pack_beat(luma[2], c1[2], c2[2]) == (9952 << 28) | (0x3FFF << 14) | 1
+
+    # the bounds: 0 and 2**18 - 1, which rounds to 16384
+    assert list(blend_weights([0, 7, 8, (1 << 18) - 1], [0] * 4, cfg, 2)[0]) == [0, 0, 1, 16384]
 
 
 def test_cases_up_to_date(tmp_path):
