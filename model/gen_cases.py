@@ -518,7 +518,49 @@ def run_errors(c):
     c.op("write_read", addr=CONTROL, data=1)
     c.read(CONTROL)
     small_frame(c, second)
+    c.settle()
+    abandon_drain(c)
     c.finish()
+
+
+def ramp_image(width, height, offset):
+    return [[(400 * y + 100 * x + offset) % 4096 for x in range(width)] for y in range(height)]
+
+
+def abandon_drain(c):
+    """A short start of frame abandons a frame while UPDATE waits for the next one."""
+    old = fields(width=16, height=6)
+    new = dict(old, knee=0, motion_threshold=131071, ratio=256, width=8, height=4)
+    long_img, short_img = ramp_image(16, 6, 1500), ramp_image(16, 6, 7)
+    c.program(old)
+    c.frame(long_img, short_img)
+    c.settle()
+
+    # new set written, UPDATE raised in short row 0, rows 0 to 2 at the minimum gap
+    c.program(new, update=False)
+    start = c.next_start()
+    c.op("write", at=start + 31, run=False, addr=CONTROL, data=1)
+    c.frame(long_img, short_img, start=start, rows=range(3))
+    end = c.m.beats[-1].accepted
+
+    # Output row 0 is still in the pipeline when a short start of frame abandons the frame on
+    # end + 9, and it must leave on the old set. A start of frame on end + 18 falls in the
+    # drain, so it runs on the old set as well and UPDATE stays set.
+    c.row(short_img[0], 1, sof=True, start=end + 9, length=1)
+    first = len(c.m.beats)
+    c.frame(long_img, short_img, start=end + 18)
+    assert c.m.beats[first - 1].accepted == end + 9 and c.m.beats[first].accepted == end + 18
+    assert (c.m.frame.cfg["width"], c.m.frame.cfg["ratio"], c.m.update) == (16, old["ratio"], 1)
+    c.settle()
+    c.read(CONTROL)
+    c.check_status()
+
+    # the first start of frame after the drain loads the new set
+    small_frame(c, new, "ramp")
+    assert (c.m.frame.cfg["width"], c.m.frame.cfg["ratio"], c.m.update) == (8, new["ratio"], 0)
+    c.settle()
+    c.read(CONTROL)
+    c.check_status()
 
 
 def run_update(c):

@@ -20,6 +20,8 @@ REVISION = 2
 LATENCY_BOUND = 64
 # pixel cycles after a refused beat's tick in which a status read or clear is not predicted
 REFUSED_MARGIN = 16
+# a frame abandoned by a short start of frame on edge A drains until edge A + ABANDON_DRAIN
+ABANDON_DRAIN = 56
 
 RESET_COEFF = [
     [32, 16, 0, 16, 8, 0, 0, 0, 0],
@@ -223,6 +225,7 @@ class Block:
         self.pad = None
         self.replay_end = None
         self.expect_short = False
+        self.drain_until = None
 
     # stimulus
     def add_beat(self, beat):
@@ -404,10 +407,15 @@ class Block:
         discard = {"discard": True}
         if self.mode == WAIT:
             if beat.sof:
-                if update_before:
+                # Beats of an abandoned frame still leave on its shadows, so a load waits for
+                # the drain and UPDATE stays set.
+                draining = self.drain_until is not None and n <= self.drain_until
+                if update_before and not draining:
                     self.load_shadows(n, regs_before)
                     self.start_frame(n, beat)
                 elif self.configured:
+                    if update_before:
+                        self.log.append((n, "shadow load held until the drain ends"))
                     self.start_frame(n, beat)
                 else:
                     self.set_status(n, NOCONFIG)
@@ -421,6 +429,8 @@ class Block:
             if beat.sof:
                 self.set_status(n, EARLY_SOF)
                 self.log.append((n, "early start of frame"))
+                if beat.short:
+                    self.drain_until = n + ABANDON_DRAIN
                 self.start_frame(n, beat)
             elif bool(beat.short) == self.expect_short:
                 self.row = self.new_row(beat)

@@ -12,7 +12,7 @@ import gen_cases  # noqa: E402
 from pennon_arith import (  # noqa: E402
     blend_weights, exposure_row, merge, mirror, output_row, pack_beat, rnd, smooth, black_clip, black_level,
 )
-from pennon_model import Block, OKAY, SLVERR, decode, reset_registers  # noqa: E402
+from pennon_model import ABANDON_DRAIN, Block, OKAY, SLVERR, decode, reset_registers  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 
@@ -201,6 +201,56 @@ def test_blend_weights_round():
 
     # the bounds: 0 and 2**18 - 1, which rounds to 16384
     assert list(blend_weights([0, 7, 8, (1 << 18) - 1], [0] * 4, cfg, 2)[0]) == [0, 0, 1, 16384]
+
+
+def test_abandoned_frame_drains():
+    for filters in (2, 4):
+        c = gen_cases.Case("drain", filters, 1)
+        gen_cases.abandon_drain(c)
+        frames = {}
+        for beat in c.m.outputs:
+            frames.setdefault(beat.frame, []).append(beat)
+
+        # frame 2 is abandoned after output row 0, whose beats leave on the old set
+        abandoned = frames[2]
+        assert len(abandoned) == 16 and len(frames[1]) == len(frames[3]) == 96 and len(frames[4]) == 32
+        assert abandoned[11].data == pack_beat(21888, 25, -25)
+        abandon = [beat.accepted for beat in c.m.beats if beat.sof and beat.short]
+        restart = [beat.accepted for beat in c.m.beats if beat.sof and beat.accepted > abandon[0]]
+        end = abandon[0] - 9
+        assert len(abandon) == 1 and restart[0] == end + 18 and restart[0] + ABANDON_DRAIN < restart[1]
+        assert abandoned[-1].base == end + 3
+
+        # merged on the new set, pixel 11 would read 39776 with chroma 100 and -100
+        new = gen_cases.fields(width=16, height=6, knee=0, motion_threshold=131071, ratio=256)
+        long_rows, short_rows = [{y: [black_clip(sample, 64, 4095) for sample in row]
+                                  for y, row in enumerate(gen_cases.ramp_image(16, 3, offset))}
+                                 for offset in (1500, 7)]
+        luma, c1, c2 = output_row(long_rows, short_rows, 0, 6, new, filters)
+        assert (luma[11], c1[11], c2[11]) == (39776, 100, -100)
+
+        # CONTROL reads UPDATE set after frame 3, which ran on the old set, and clear after frame 4
+        control = [op.rdata for op in c.ops if op.kind == "read" and op.addr == gen_cases.CONTROL]
+        assert control[-2:] == [1, 0]
+
+
+def test_drain_ends_on_edge_56():
+    for delay, loaded in ((ABANDON_DRAIN, False), (ABANDON_DRAIN + 1, True)):
+        old = gen_cases.fields(width=8, height=4)
+        new = dict(old, ratio=256, width=12)
+        c = gen_cases.Case("drain", 2, 1)
+        c.program(old)
+        image = gen_cases.ramp_image(8, 4, 300)
+        c.frame(image, image, rows=range(1))
+        c.program(new)
+        c.row(image[0], 1, sof=True, start=c.now + 20, length=1)
+        c.m.run_until_accepted()
+        abandon = c.m.beats[-1].accepted
+        c.row(image[0], 0, sof=True, start=abandon + delay)
+        c.m.run_until_accepted()
+        assert c.m.beats[-1].accepted == abandon + delay + 7
+        assert c.m.frame.cfg["width"] == (12 if loaded else 8)
+        assert c.m.update == int(not loaded)
 
 
 def test_cases_up_to_date(tmp_path):
