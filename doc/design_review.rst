@@ -8,7 +8,11 @@ hazards. A second pass did the same on the arithmetic and the reset and
 configuration rules. Each fault below has a failing case, the fix that went
 into the specification, and the test or run that covers it. Test names are
 the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
-``scripts/``.
+``scripts/``. Rows T, U and V review the changes of releases 1.1 to 1.3,
+which were made as ECOs on the layout before them. The ECO targets and the
+``eco1`` and ``eco3`` source checks that they name run at commit a4ba612,
+since release 1.4 is laid out afresh from its RTL. Rows W are the three
+faults of release 1.3 that release 1.4 mends.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,9 @@ the bench runs in ``design.json`` (``+test=NAME``) and the scripts under
        synchronized reset as data, and the synchronizer clocks assertion
        as well as release (see S3).
      - bench ``reset_sweep`` (each reset asserted in every cycle of a shadow
-       load and of a status clear), ``crossings`` in sign-off
+       load and of a status clear), ``crossings`` in sign-off, ``make
+       reset-crossings`` (every register that reaches the other clock or a
+       handshake port)
    * - R2
      - medium
      - Short rows 0 and 1 cannot produce output, since their window needs
@@ -402,3 +408,37 @@ the layout.
        ``eco1_330`` (a three-input NOR) open.
      - Its C input joins its B net, which makes it a two-input NOR.
      - sign-off ``equiv``, ``lock`` run (``REVISION`` 2)
+   * - W1
+     - high
+     - A frame is abandoned by a short start of frame nine cycles after the
+       last row that reaches its output row 0, with ``UPDATE`` set, and a long
+       start of frame nine cycles later finds ``WAIT``. The shadows load
+       while the abandoned frame's last five beats are in the merge, so they
+       leave merged with the new ``RATIO``, ``KNEE`` and ``MOTION``.
+     - A short start of frame that abandons a frame starts a 56-cycle drain,
+       the replay's, and a start of frame in ``WAIT`` during it starts with
+       the present shadows and leaves ``UPDATE`` set.
+     - bench ``errors`` (last sequence), sign-off ``faults``
+       (``abandon_load.patch``)
+   * - W2
+     - medium
+     - The blend weights took the integer parts of the smoothed energies,
+       where every narrowing must round half up. At ``SH`` 3119 and ``SV``
+       856 that gives ``w_dir`` 47 for 49.
+     - ``sh = rnd(SH, 4)`` and ``sv = rnd(SV, 4)``, up to 16384, so the
+       excess takes 17 bits.
+     - bench ``random_b`` (last frame), every run's vectors, sign-off
+       ``faults`` (``truncated_weights.patch``)
+   * - W3
+     - high
+     - ``frame_state_q`` and ``configured_q`` cross to ``cfg_clk`` as
+       ``STATUS`` bits 9 and 8 but took the synchronized ``pix_rst_n`` on
+       their asynchronous clear. The path that must clear the ``STATUS`` read
+       on ``a2`` then ran through the clear-to-output arc, which the timer
+       does not propagate, so no figure covered its setup or hold.
+     - Both take the reset as data, and ``FRAME_OPEN`` and ``CONFIGURED``
+       are masked by the synchronized reset, an ordinary path from ``a1`` to
+       ``a2``.
+     - ``make reset-crossings``, bench ``pix_reset`` (reads from ``a1 - 1``
+       to ``a2 + 2``), sign-off ``timing`` and ``faults``
+       (``async_status.patch``)

@@ -530,6 +530,12 @@ release 1.3 the whole ``black_phase`` sequence opens the ``lock`` run.
      - ``EARLY_SOF``, the open frame is abandoned, the new frame starts without
        loading the shadows
      - ``errors``
+   * - a start of frame in ``WAIT`` with ``UPDATE`` set, within 56 cycles of a
+       short row's start of frame that abandoned a frame
+     - the shadows do not load and ``UPDATE`` stays set, so the abandoned
+       frame's last output beats keep its configuration, and the new frame
+       starts with the present shadows
+     - ``errors``
    * - a write and a read of an alignment macro in one cycle
      - cannot happen: the macros are written on long rows and read on short
        rows

@@ -1,10 +1,11 @@
 # Global routing capacity for the router proper. Metal2 stays light for pin access, and the
 # placer never reads these values, so Metal2 can be stricter than in fastroute.tcl. The mouths
-# of the row-buffer channels overflowed on Metal3 and Metal5 at 0.5 and 0.15 there.
+# of the row-buffer channels overflowed on Metal3 and Metal5 at 0.5 and 0.15 there, and the
+# east mouth of channel B again by one or two tracks at 0.35, 0.15 and 0.1.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The clock trunk and the upper levels of the trees stay on Metal4 and Metal5, where the

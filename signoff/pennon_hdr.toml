@@ -125,4 +125,4 @@ fails = "bench:run/test=random_b"
 [[fault]]
 patch = "tests/faults/async_status.patch"
 command = "make reset-crossings"
-says = "frame_state_q"
+says = "VIOLATION u_ingress.frame_state_q"
