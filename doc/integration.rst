@@ -8,10 +8,8 @@ it expects the chip to bring two related clocks, two asynchronous resets,
 the test controls and power on TopMetal1. Ports and registers are in
 :doc:`interface`, and what the block computes is in :doc:`specification`.
 
-The figures on this page come from run I, the signed-off ``make signoff``
-of release 1.0, commit 329dce0 (see ``runs/10_release.rst``).
-Its figures equal those of run H, the closing run of d41610b, whose
-database it rebuilt bit for bit. The tables marked as
+The figures on this page come from run S, the signed-off ``make signoff``
+of release 1.4, commit FILL (see ``runs/FILL``). The tables marked as
 generated are rewritten by a script from the views of a run, and the last
 section lists the commands. A few sentences quote earlier runs, and say so.
 
@@ -50,8 +48,9 @@ views into ``build/views``. Nothing there is committed.
 The SPEF files are extracted the way sign-off extracts: once, with the kit's
 ``IHP_rcx_patterns.rules`` and the cut resistances of the kit's technology
 LEF, and then scaled in capacitance by 1.12 at slow and 0.88 at fast through
-the file's ``C_UNIT``. On run E the result equals sign-off's own SPEF line
-for line, apart from the 112 renamed nets. The Liberty models are written one
+the file's ``C_UNIT``. On run E, an earlier layout of release 1.0, the
+result equalled sign-off's own SPEF line for line, apart from 112 nets
+renamed in that run's copy of the database. The Liberty models are written one
 corner per openroad session, because with several corners loaded the fast
 model takes the slow clock-to-output.
 
@@ -234,9 +233,9 @@ The tone mapper must match the ``pix_clk`` insertion, which the
 specification limits to 2.7 ns at the slow corner. Port budgets count from
 the mean arrival at the block's registers, so the chip's registers that face
 the block should see their edge at about the arrival at the ``pix_clk`` pin
-plus the register mean in the table. Run I's skew across the ``pix_clk``
-flops is 0.579 ns at the slow corner on sign-off's extraction, within the
-specification's 0.6 ns (``runs/10_release.rst``).
+plus the register mean in the table. Run S's skew across the ``pix_clk``
+flops is FILL ns at the slow corner on sign-off's extraction, within the
+specification's 0.6 ns.
 
 The chip must also keep the two clock pins in phase. A ``cfg_clk`` edge that
 reaches its pin early eats the hold slack of the paths from ``cfg_clk`` to
@@ -282,8 +281,9 @@ two pins.
 
 .. end of generated table
 
-At run I the fast corner binds: ``cfg_clk`` must reach its pin no more than
-about 0.10 ns before ``pix_clk`` and no more than 0.45 ns after it.
+In run S the smallest lead and lag of the table bind: ``cfg_clk`` must
+reach its pin no more than about FILL ns before ``pix_clk`` and no more than
+FILL ns after it.
 
 Port timing
 -----------
@@ -497,12 +497,13 @@ Three things are not in the models, and the chip has to allow for them:
   output against the block's shortest figure.
 
 Each output pin carries the block's own wiring on its net as capacitance
-(0.203 pF on ``scan_out[0]``, whose last flop is far from the pin), and the
-tables count it in the load. OpenSTA at the chip adds it to the load as it
+(up to FILL pF in the slow model, on ``FILL``), and the tables count it in
+the load. OpenSTA at the chip adds it to the load as it
 should. With ideal clocks it also takes the model's tree path out of every
 clock-to-output, so before the chip's tree is built the outputs look faster
-by the block's insertion. On run E's slow model, ``sta`` gave ``scan_out[0]``
-1.050 ns with ideal clocks and 3.345 ns with propagated ones, at 20 fF.
+by the block's insertion. On the slow model of run E, an earlier layout,
+``sta`` gave ``scan_out[0]`` 1.050 ns with ideal clocks and 3.345 ns with
+propagated ones, at 20 fF.
 
 The tables compare the model with the block's own timing at the same
 corner, on the same SPEF, with the same constraints. Setup is the latest
@@ -719,10 +720,10 @@ samples it high again.
      - on ``e3``
    * - alone, it clears
      - frame state, pipeline, shadows, ``STATUS``
-     - configuration registers, ``UPDATE``, the slave and any transfer in
-       progress
+     - configuration registers, ``UPDATE``, ``LOCK``, the slave and any
+       transfer in progress
    * - alone, it keeps
-     - configuration registers and ``UPDATE``
+     - configuration registers, ``UPDATE`` and ``LOCK``
      - shadows, ``STATUS`` and the pixel path, which keeps running
    * - afterwards
      - frames are dropped (``NOCONFIG``) until a start of frame finds
@@ -743,7 +744,8 @@ The SoC brings the block up as follows:
 #. Hold both resets low for at least four rising edges of their own clock.
 #. Release them, in either order.
 #. From ``e3`` of ``cfg_clk``, write ``FRAME_SIZE``, ``LEVELS``, ``RATIO``,
-   the alias and merge thresholds and the coefficients, then write 1 to
+   the alias and merge thresholds, the coefficients and, for a black level
+   per Bayer phase, ``PHASE_LEVELS0`` and ``PHASE_LEVELS1``, then write 1 to
    ``CONTROL.UPDATE``.
 #. Start the sensor. The first start of frame that finds the block idle
    loads the shadows, and ``UPDATE`` reads 0 from then on. Frames that start
@@ -751,7 +753,11 @@ The SoC brings the block up as follows:
 
 Writes to configuration registers are refused with ``SLVERR`` while
 ``UPDATE`` is set, and ``STATUS`` collects the sticky error bits, cleared by
-writing 1.
+writing 1. Where the configuration must not change until ``cfg_rst_n``,
+software also writes 1 to ``CONTROL.LOCK``, in the write that sets
+``UPDATE`` or later. From then on every configuration write is refused with
+``SLVERR``, while ``UPDATE`` still loads the shadows from the locked
+registers.
 
 Sensor and pixel streams
 ------------------------
@@ -764,16 +770,17 @@ block cannot stall the sensor, and a beat that ``m_axis_tready`` refuses is
 dropped and sets ``REFUSED``.
 
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
-column tick that completes the window of the pair's odd pixel. ``L`` is 25
-cycles in this RTL, counted from the cycle in which the completing beat is
-accepted, as the bench measures it in each of its 12 runs in run I, the
-release run (``sink: output latency L = 25 cycles``).
+column tick that completes the window of the pair's odd pixel. ``L`` is
+FILL cycles in this RTL, counted from the cycle in which the completing beat
+is accepted, as the bench measures it in each of its 12 runs in run S
+(``sink: output latency L = FILL cycles``).
 
 Scan
 ----
 
-Every flop is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``,
-balanced within one flop. Shift mode holds ``scan_en`` high, so every flop
+Every flop of the block's logic is on one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. The spare flops
+are on no chain. Shift mode holds ``scan_en`` high, so every flop
 takes its scan input and every clock gate is open, and ``test_mode`` high, so
 the raw resets bypass their synchronizers and the tester controls reset
 directly. In functional use both must be low. The tester shifts at 25 MHz
@@ -872,89 +879,28 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. end of generated table
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds a black level for each Bayer phase (see
-:doc:`specification`). It was made as an ECO on release 1.0's final
-database, so that the chip can take the new views in place of the old ones
-without moving anything around the block. The die, the core, the pins and
-their order, the six SRAMs, the power grid and the clock trunks are 1.0's,
-and the abstract LEF does not change. The new registers hang off the
-existing clock trees one level above the leaves, and join the scan chains
-next to registers of their own clock, so the chains keep their ports and
-lengths within one flop.
+The block carries spare cells for fixes that the chip's ECO team can later
+make in metal alone. ``make spares`` places them on the repaired routed
+database from the plan ``flow/spare_plan.json``, which ``flow/spare_plan.py``
+derives from that database. Fillers give way to the spares, no placed cell
+moves, and only the tie nets are routed, so the final database, sign-off and
+every hand-off view include them. The netlist holds the spares and their tie
+cells, which an equivalence check at the chip sees as logic with no path to
+any port.
 
-The table below compares the views of the two releases, giving for each kind
-of timing arc the largest change of any table entry. The AXI4-Lite read
-address now also selects the new words ahead of the read data register, so
-its setup requirement grows, by up to 2.0 ns at the slow corner in the
-model's table. It stays inside the specification's 7.8 ns input budget on
-``cfg_clk``, which sign-off checks. The other arcs move by what the ECO's
-rerouting and repair moved. The chip must take the 1.1 Liberty and SDC with
-the 1.1 GDS. Power on the workload rises by 0.25 mW, and the IR drop is
-unchanged.
-
-.. generated table: release_changes
-
-.. list-table:: Release 1.1 against 1.0: views of run N (commit 0150b1f) against run N (commit 0150b1f)
-   :header-rows: 1
-
-   * - view or figure
-     - largest change
-     - where
-   * - LEF abstract (outline, pins, blockages)
-     - unchanged
-     -
-   * - setup and hold of the inputs, slow_1p08V_125C
-     - +2.049 ns
-     - ``s_axil_araddr[2]``
-   * - clock to output, slow_1p08V_125C
-     - +0.132 ns
-     - ``scan_out[0]``
-   * - clock tree path, slow_1p08V_125C
-     - +0.198 ns
-     - ``cfg_clk``
-   * - setup and hold of the inputs, typ_1p20V_25C
-     - +1.179 ns
-     - ``s_axil_araddr[2]``
-   * - clock to output, typ_1p20V_25C
-     - +0.076 ns
-     - ``scan_out[0]``
-   * - clock tree path, typ_1p20V_25C
-     - +0.130 ns
-     - ``cfg_clk``
-   * - setup and hold of the inputs, fast_1p32V_m40C
-     - +0.696 ns
-     - ``s_axil_araddr[2]``
-   * - clock to output, fast_1p32V_m40C
-     - +0.048 ns
-     - ``scan_out[0]``
-   * - clock tree path, fast_1p32V_m40C
-     - +0.090 ns
-     - ``cfg_clk``
-   * - power on the workload
-     - 39.35 mW to 39.60 mW
-     -
-   * - static IR drop
-     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
-     -
-
-.. end of generated table
-
-Release 1.2
------------
-
-Release 1.2 adds spare cells to release 1.1's layout, for fixes that the
-chip's ECO team can later make in metal alone. Its function, registers and
-timing views are 1.1's. The spares sit in 56 clusters placed where the
-logic is, so that every standard cell of the block lies within 150 um of a
-spare of each kind. A cluster holds one or two sets of ten kinds and its
-own tie cells. Names are ``spare_<cluster>_<kind>_<n>``, where the cluster
-is named by the unit around it (``merge3``, ``window11``) and the kind by
-the master without its prefix and drive (``nand2``, ``sdfrbpq``). Tie cells
-are ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``, and
-each drives a net of its own name with ``_net`` appended.
+The spares sit in FILL clusters placed where the logic is, so that every
+standard cell of the block lies within 150 um of a spare of each kind, and
+they take about 2% of the standard-cell area. A cluster holds one or more
+sets of ten kinds and its own tie cells. Names are
+``spare_<cluster>_<kind>_<n>``. The cluster is named by the unit with the
+most cells around it and numbered from 0, west to east (``window0``,
+``merge0``), and the kind is the master without its prefix and drive
+(``nand2``, ``sdfrbpq``). Tie cells are ``spare_<cluster>_tielo_<n>`` and
+``spare_<cluster>_tiehi_<n>``, and each drives a net of its own name with
+``_net`` appended.
 
 .. generated table: spare_kinds
 
@@ -1039,19 +985,26 @@ and ``CLK`` low, ``RESET_B`` high, and every gate input low. Spare outputs
 are open, and no tie cell drives more than eight inputs. The spares and
 their tie nets are marked ``dont_touch`` in the database, so that a repair
 run at the chip leaves them alone. None is on a clock tree or in a scan
-chain, so the chains are 1.1's.
+chain. ``make signoff`` checks all of this, and the 150 um reach, on the
+final database with ``make spare-check``.
 
 To use a spare in a metal-only change, disconnect the inputs it needs from
 the tie net, connect them to the new drivers, and connect its output to the
 loads. A tie cell whose inputs have all been taken is left in place. A
-spare flop used as a register also needs a clock: route a branch from the
+spare flop used as a register also needs a clock. Route a branch from the
 nearest leaf buffer of its clock tree to ``CLK`` and check that the leaf's
 fan-out stays within eight. ``RESET_B`` can stay on the tie or move to the
-synchronized reset of its domain. The flop can join a scan chain in metal
-as well: connect ``SCD`` to the ``Q`` net of a chain flop of the same clock
-domain, ``SCE`` to a scan enable net with room for one more load, and the
-next flop's ``SCD`` to the spare's ``Q``, so that no lockup latch is needed
-(release 1.3 does this for ``LOCK``). The cluster list below gives each
+synchronized reset of its domain. A new register whose output crosses to
+the other clock, or drives a handshake port, must instead take the
+synchronized reset as data, as the block's own such registers do (see
+:doc:`specification`, Clocks and resets), because a clear through
+``RESET_B`` gives a path that the timer does not propagate.
+
+The flop can join a scan chain in metal as well. Connect ``SCD`` to the
+``Q`` net of a chain flop of the same clock domain, ``SCE`` to a scan enable
+net with room for one more load, and the next flop's ``SCD`` to the spare's
+``Q``. No lockup latch is needed then, and the chain grows by one flop, which
+the test patterns must allow for. The cluster list below gives each
 cluster's centre and its sets.
 
 .. generated table: spare_clusters
@@ -1347,227 +1300,82 @@ cluster's centre and its sets.
 
 .. end of generated table
 
-For the chip, release 1.2 changes the following. The abstract LEF is 1.1's,
-since spares sit inside the core and change no pin or blockage. The
-netlist holds the spares and tie cells, which an equivalence check of the
-chip sees as logic with no path to any port. Leakage rises with the added
-cells, and the timing models move only by the rerouting of neighbouring
-nets. The table compares 1.2's views with 1.1's.
+Changes from release 1.3
+------------------------
 
-.. generated table: release_changes_1_2
+Release 1.4 is laid out afresh by the flow from its RTL, which now holds the
+per-phase black levels of 1.1 and the configuration lock of 1.3 as ordinary
+logic and mends three faults of 1.3. The floorplan rules are 1.3's, with the
+same die, the same SRAM places and the same pin edges and layers. Cells,
+routing, clock trees, scan chains, spares and the pin positions along each
+edge are new, so every mask and every view changes. The chip must take the
+GDS, LEF, netlist, SPEF, Liberty models and SDC of 1.4 together, route to
+the pins where the new LEF places them, and prepare any metal-only fix
+against 1.4's own spares, since none of 1.3's spare names or places carries
+over.
 
-.. list-table:: Release 1.2 against 1.1: views of run P (commit 18929cb) against run P (commit 18929cb)
+The register map and the ports are 1.3's. ``INFO.REVISION`` still reads 2,
+so software cannot tell 1.3 from 1.4 by ``INFO``. The behaviour changes in
+the three places below, given in full in :doc:`specification` and in rows W1
+to W3 of :doc:`design_review`.
+
+.. list-table::
    :header-rows: 1
 
-   * - view or figure
-     - largest change
-     - where
-   * - LEF abstract (outline, pins, blockages)
-     - unchanged
-     -
-   * - setup and hold of the inputs, slow_1p08V_125C
-     - +0.030 ns
-     - ``s_axil_araddr[3]``
-   * - clock to output, slow_1p08V_125C
-     - +0.003 ns
-     - ``s_axil_arready``
-   * - clock tree path, slow_1p08V_125C
-     - +0.000 ns
-     - ``pix_clk``
-   * - setup and hold of the inputs, typ_1p20V_25C
-     - -0.015 ns
-     - ``s_axil_arvalid``
-   * - clock to output, typ_1p20V_25C
-     - +0.002 ns
-     - ``s_axil_arready``
-   * - clock tree path, typ_1p20V_25C
-     - +0.000 ns
-     - ``pix_clk``
-   * - setup and hold of the inputs, fast_1p32V_m40C
-     - +0.007 ns
-     - ``s_axil_wstrb[1]``
-   * - clock to output, fast_1p32V_m40C
-     - +0.001 ns
-     - ``s_axil_arready``
-   * - clock tree path, fast_1p32V_m40C
-     - +0.000 ns
-     - ``pix_clk``
-   * - power on the workload
-     - 39.60 mW to 39.61 mW
-     -
-   * - leakage power
-     - 11.27 uW to 11.41 uW
-     -
-   * - static IR drop
-     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
-     -
+   * - specification section
+     - release 1.4
+     - effect at the chip
+   * - Frame state and errors
+     - A start of frame in ``WAIT`` up to 56 cycles after a start of frame on
+       a short row that abandoned a frame does not load the shadows. The
+       frame starts with the present shadows and ``UPDATE`` stays set until
+       a later start of frame in ``WAIT``.
+     - In that case the new set takes effect, and ``UPDATE`` clears, at a
+       later start of frame than in 1.3. The last output beats of the
+       abandoned frame keep its own configuration, where 1.3 could merge
+       them with the new ``RATIO``, ``KNEE`` and ``MOTION``.
+   * - Blend weights
+     - ``sh = rnd(SH, 4)`` and ``sv = rnd(SV, 4)``, where 1.3 took the
+       integer parts.
+     - Where a smoothed energy has a fraction of 8/16 or more, ``sh`` or
+       ``sv`` is one larger than in 1.3, which can change the weights and so
+       the luma and chroma of the pixel. Golden images and software models
+       made with 1.3 differ in a few pixels per row and must be made again
+       with the 1.4 model.
+   * - Clocks and resets
+     - ``STATUS`` bits ``FRAME_OPEN`` and ``CONFIGURED`` come from registers
+       that take the synchronized ``pix_rst_n`` as data and are masked by
+       it, so their paths are timed and in the sign-off figures.
+     - None at the ports. A ``STATUS`` read up to ``a1`` of ``pix_rst_n``
+       returns the old state, and one on ``a2`` the cleared bits, as in 1.3.
 
-.. end of generated table
-
-Release 1.3
------------
-
-Release 1.3 adds ``CONTROL.LOCK``, which refuses every configuration write
-from the write that sets it until ``cfg_rst_n`` (see :doc:`interface`), and
-``INFO.REVISION`` reads 2. It is made in metal alone on release 1.2: every
-cell, filler and pin stays where 1.2 has it, and fourteen of 1.2's spares
-take the new logic. ``LOCK`` is ``spare_cfg5_sdfrbpq_0``, clocked from an
-ungated ``cfg_clk`` leaf, reset by the synchronized ``cfg_rst_n`` and
-stitched into scan chain 5, which grows to 477 flops (3,813 in all). The
-register map, ports, LEF and clock ports are 1.2's apart from ``CONTROL``
-bit 1 and ``INFO`` bits 8 and 9.
-
-The masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-Metal4, the layers of the 56 nets that the change routed (42 that it
-touches and 14 neighbours that gave way). Metal5, Via4, TopVia1, TopMetal1,
-TopVia2, TopMetal2 and every base layer are 1.2's, which sign-off's
-``frozen`` check confirms on the final database. Two nets of release 1.1's
-``PHASE_LEVELS`` logic that the lock must join carry short Metal4 pieces,
-so Metal4 and Via3 change whatever layers the new wires use.
-
-.. list-table:: Spares in use in release 1.3
-   :header-rows: 1
-
-   * - cluster
-     - spares
-     - function
-   * - ``cfg5``
-     - ``sdfrbpq_0``
-     - ``LOCK``
-   * - ``cfg5``, ``cfg4``
-     - ``nor2_0`` (both), ``nand2_0``, ``inv_0``, ``inv_1``, ``a21oi_1``
-     - the set term and next state of ``LOCK``
-   * - ``cfg5``
-     - ``nor2_1``
-     - refusal of the release 1.0 registers
-   * - ``filter3``, ``filter4``
-     - ``mux2_0`` of each
-     - refusal of ``PHASE_LEVELS0`` and ``PHASE_LEVELS1`` (gate enables and
-       write response)
-   * - ``cfg5``
-     - ``mux2_0``, ``mux2_1``, ``o21ai_0``, ``nand2_1``
-     - ``CONTROL.LOCK`` and ``INFO.REVISION`` reads
-
-The spares that remain, from ``make spare-check`` on 1.3's final database
-(run Q6), with the farthest standard cell from a remaining spare of each
-kind. The write decode around ``cfg5`` and ``cfg4`` now has no spare
-``nor2`` within 300 um, so a later fix there would build a NOR from a
-remaining ``o21ai`` or ``a21oi``.
-
-.. list-table:: Spares remaining in release 1.3 (run Q6)
-   :header-rows: 1
-
-   * - kind
-     - remaining
-     - farthest (um)
-   * - ``sdfrbpq``
-     - 69
-     - 143.4
-   * - ``nand2``
-     - 68
-     - 181.3
-   * - ``nor2``
-     - 67
-     - 301.6
-   * - ``inv``
-     - 68
-     - 181.6
-   * - ``mux2``
-     - 66
-     - 174.3
-   * - ``a21oi``
-     - 69
-     - 134.6
-   * - ``o21ai``
-     - 69
-     - 135.7
-   * - ``xor2``, ``xnor2``, ``buf``
-     - 70 each
-     - 138.0, 134.1, 139.3
-
-The timing models of each corner move only on the paths through the
-configuration slave: the setup time of ``s_axil_araddr`` grows by up to
-0.57 ns at the slow corner, from the two muxes in front of the read data,
-which the chip's 7.8 ns input budget covers. The table compares 1.3's
-views with 1.2's.
-
-.. generated table: release_changes_1_3
-
-.. list-table:: Release 1.3 against 1.2: views of run Q6 (commit a4ba612) against run P (commit 18929cb)
-   :header-rows: 1
-
-   * - view or figure
-     - largest change
-     - where
-   * - LEF abstract (outline, pins, blockages)
-     - unchanged
-     -
-   * - setup and hold of the inputs, slow_1p08V_125C
-     - +0.568 ns
-     - ``s_axil_araddr[2]``
-   * - clock to output, slow_1p08V_125C
-     - +0.004 ns
-     - ``scan_out[0]``
-   * - clock tree path, slow_1p08V_125C
-     - -0.002 ns
-     - ``cfg_clk``
-   * - setup and hold of the inputs, typ_1p20V_25C
-     - +0.336 ns
-     - ``s_axil_araddr[7]``
-   * - clock to output, typ_1p20V_25C
-     - +0.002 ns
-     - ``scan_out[0]``
-   * - clock tree path, typ_1p20V_25C
-     - -0.001 ns
-     - ``cfg_clk``
-   * - setup and hold of the inputs, fast_1p32V_m40C
-     - +0.204 ns
-     - ``s_axil_araddr[7]``
-   * - clock to output, fast_1p32V_m40C
-     - +0.001 ns
-     - ``scan_out[0]``
-   * - clock tree path, fast_1p32V_m40C
-     - -0.000 ns
-     - ``pix_clk``
-   * - power on the workload
-     - 39.61 mW to 39.61 mW
-     -
-   * - leakage power
-     - 11.41 uW to 11.41 uW
-     -
-   * - static IR drop
-     - VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV) to VSS 0.167% (2.00 mV), VDD 0.143% (1.71 mV)
-     -
-
-.. end of generated table
+No comparison of 1.4's views with 1.3's was made. The release_changes tables
+of the earlier releases compared two releases built in one tree, and 1.3's
+views are built only at commit a4ba612, where the ECO targets still run.
 
 Refreshing the figures
 ----------------------
 
-The generated tables are rewritten from a run in two steps, after ``make
-signoff``:
+The generated tables are rewritten from a run after ``make signoff``:
 
 .. code-block:: sh
 
-   make views RUN=F
+   make views RUN=X
    make integration-tables
+   make spare-check SPARE_DOC=doc/integration.rst RUN=X
 
+``make views`` writes ``build/views`` from the final database
+(``build/flow/results/ihp-sg13g2/pennon_hdr/base/6_final.odb``).
 ``make integration-tables`` runs ``scripts/views_report.tcl`` at each corner
 on the final database and the views' SPEF, then
 ``scripts/integration_tables.py``, which rewrites every table between the
-``generated table`` markers of this page and names the run and commit from
-the views' manifest. It reads the IR drop from ``build/signoff/report.json``,
-or from another sign-off report given as ``SIGNOFF_REPORT``. Run E's IR
-figures come from ``signoff run signoff/pennon_hdr.toml --only power,ir`` on
-the renamed database. The prose figures (the crossing limits, the skew and
-the output latency) are then checked against the new tables by hand.
-
-The table of release 1.1's changes comes from ``make views`` (which also
-writes the 1.1 views into ``build/views-1.1``) and ``make release-changes``,
-which runs ``scripts/release_changes.py`` on both views folders and both
-sign-off reports. Release 1.2's table comes the same way from ``make
-release-changes-1.2`` (views in ``build/views-1.2``), and its two spare
-tables from ``make spare-check SPARE_DOC=doc/integration.rst RUN=X``, which
-runs ``scripts/check_spares.py`` on 1.2's final database. Release 1.3's
-table comes from ``make release-changes-1.3`` (views in ``build/views-1.3``).
-The other tables on this page describe release 1.0.
+``generated table`` markers of this page apart from the two spare tables,
+and names the run and commit from the views' manifest. It reads the IR drop
+from ``build/signoff/report.json``, or from another sign-off report given as
+``SIGNOFF_REPORT``. ``make spare-check`` runs ``scripts/check_spares.py`` on
+the final database against ``flow/spare_plan.json`` and rewrites the
+``spare_kinds`` and ``spare_clusters`` tables only when every spare check
+passes. The prose figures (the skew, the crossing limits, the largest
+output wire capacitance, the output latency and the number of spare
+clusters) are then checked by hand against the new tables, the slow
+Liberty model and the bench log.

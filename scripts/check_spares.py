@@ -65,7 +65,7 @@ def write_tables(path, run, plan, rows, spares, dbu):
               "tie" if farthest is None else f"{farthest:.1f}"] for kind, master, count, total, farthest in rows]
     kinds.append(["total", "", str(sum(row[2] for row in rows)), f"{sum(row[3] for row in rows):.1f}", ""])
     kinds_table = integration_tables.table(
-        f"Spare kinds of release 1.2 (run {run}), farthest standard cell from a spare of the kind",
+        f"Spare kinds of run {run}, and the farthest standard cell from a spare of each kind",
         ["kind", "master", "count", "area (um2)", "farthest (um)"], kinds)
     clusters = []
     for cluster in plan["clusters"]:
@@ -75,7 +75,7 @@ def write_tables(path, run, plan, rows, spares, dbu):
         clusters.append([f"``{cluster['name']}``", f"{cluster['x_um']:.0f}, {cluster['y_um']:.0f}",
                          str(cluster["sets"]), str(len(cluster["cells"])), f"{spread:.0f}"])
     clusters_table = integration_tables.table(
-        f"Spare clusters of release 1.2 (run {run}): centre, sets, cells, and the farthest cell from the centre",
+        f"Spare clusters of run {run}: centre, sets, cells, and the farthest cell from the centre",
         ["cluster", "centre (um)", "sets", "cells", "spread (um)"], clusters)
     with open(path) as source:
         text = source.read()
