@@ -771,9 +771,9 @@ dropped and sets ``REFUSED``.
 
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
 column tick that completes the window of the pair's odd pixel. ``L`` is
-FILL cycles in this RTL, counted from the cycle in which the completing beat
+25 cycles in this RTL, counted from the cycle in which the completing beat
 is accepted, as the bench measures it in each of its 12 runs in run S
-(``sink: output latency L = FILL cycles``).
+(``sink: output latency L = 25 cycles``).
 
 Scan
 ----

@@ -297,7 +297,7 @@ Register map
      - the build's ``FILTERS``
    * - 0x24
      - ``INFO``
-     - ``REVISION`` (new in 1.1): 2 in release 1.3, 1 in releases 1.1 and 1.2, 0 in release 1.0
+     - ``REVISION`` (new in 1.1): 2 in releases 1.3 and 1.4, 1 in releases 1.1 and 1.2, 0 in release 1.0
      - 15:8
      - read
      - 2

@@ -141,7 +141,7 @@ frame never mixes old and new levels. It is the shadow of ``PHASE_EN`` that
 decides. After ``cfg_rst_n`` the registers read their reset values, while
 frames keep running on the shadows until software writes the set again and
 sets ``UPDATE``. ``INFO.REVISION`` reads 1 in releases 1.1 and 1.2, 0 in
-release 1.0 and 2 in release 1.3.
+release 1.0 and 2 in releases 1.3 and 1.4.
 
 Row buffers
 ~~~~~~~~~~~

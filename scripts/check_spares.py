@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare coverage: checks the spare cells of a final database against the plan.
 
-Reads a query by scripts/spare_query.tcl and eco/eco2_plan.json, prints a line for each check
+Reads a query by scripts/spare_query.tcl and the spare plan, prints a line for each check
 and a table for each kind, and exits 1 on any failure. With --used, the spares that a later ECO
 connects (every spare_* instance of its change list) are listed and left out of the tie, open
 output, clock and coverage checks, and the farthest distance of the remaining spares of each
