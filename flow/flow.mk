@@ -206,6 +206,9 @@ signoff: finish
 	grep -h "^FAIL\|^ok\|check_" $(SIGNOFF_LOGS)/floorplan.log; \
 	bash scripts/fourstate.sh > $(SIGNOFF_LOGS)/fourstate.log 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/fourstate.log; \
+	python3 scripts/check_reset_crossings.py --design design.json --out build/reset_crossings \
+	    > $(SIGNOFF_LOGS)/reset_crossings.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/reset_crossings.log; \
 	bash scripts/scan_shift_sim.sh > $(SIGNOFF_LOGS)/scan_shift.log 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/scan_shift.log; \
 	echo "signoff target: status $$status"; exit $$status

@@ -1,0 +1,118 @@
+Release 1.4: three faults of 1.3 mended, laid out afresh
+========================================================
+
+Release 1.4 mends three faults of release 1.3 in the RTL, the model and the
+specification, and lays the block out again from its RTL. The RTL, model and
+bench now hold the functions of releases 1.1 and 1.3 in place (the patches
+of ``eco/1.1`` and ``eco/1.3`` applied), so the three ECOs are no longer part
+of the build.
+
+The faults
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - fault
+     - cause
+     - mend
+   * - A shadow load reaches the last beats of an abandoned frame
+     - A short start of frame in ``ROWS`` abandons the frame and puts the
+       frame state in ``WAIT`` on the same edge, while up to ``L + 2``
+       cycles of its beats are still in the pipeline. A start of frame nine
+       cycles later found ``WAIT`` and ``UPDATE`` set and loaded the
+       shadows, and ``hdr_merge`` read them for beats 11 to 15 of the
+       abandoned frame's output row 0.
+     - ``hdr_ingress`` starts a 56-cycle drain (``drain_q``) on the abandon,
+       the replay's own drain. A start of frame in ``WAIT`` during it does
+       not load, starts with the present shadows and leaves ``UPDATE`` set.
+       The frame-state table says so.
+   * - The blend weights truncate the smoothed energies
+     - ``hdr_alias`` took ``recursion_q[17:4]``, and the specification and
+       model said ``sh = SH >> 4``.
+     - ``sh = rnd(SH, 4)`` and ``sv = rnd(SV, 4)`` in all three. Bit 3 of
+       each state enters the excess and balance sums as a carry-in, and the
+       excess widens to 17 bits. No other narrowing of the model truncates.
+   * - Two registers that cross to ``cfg_clk`` are cleared through their
+       reset pin
+     - ``frame_state_q`` and ``configured_q`` took the synchronized
+       ``pix_rst_n`` on their asynchronous clear and reach the ``STATUS``
+       read data. The clear-to-output arc is not propagated by the timer, so
+       the path that must clear the read on ``a2`` was in no figure.
+     - Both take the reset as data, and ``FRAME_OPEN`` and ``CONFIGURED``
+       are masked by the synchronized reset, an ordinary path from ``a1`` to
+       ``a2``. ``make reset-crossings`` finds no other register of the kind
+       (38 crossing registers).
+
+The rounding needs a wider three-operand sum in each ``hdr_alias``, more than
+1.2's spares can build near it, so the change is a new layout, not a fourth
+ECO.
+
+Tests
+-----
+
+The model change and the bench cases were written from the specification
+apart from the RTL. ``errors`` ends with the abandoned-frame case and
+``random_b`` with the rounding case, both with the figures of the fault
+reports. On the 1.3 RTL, 11 of the 12 runs fail (the rounding alone changes
+expected beats in every run but ``blanking``), and the two new cases fail
+where expected:
+
+* ``random_b``, beat 2866 (pixel 2 of output row 0): luma 9944, chroma -1
+  and 2, expected 9952, -1 and 1.
+* ``errors``, beats 1243 to 1247: beat 1243 luma 39776, chroma 100 and -100,
+  expected 21888, 25 and -25; then ``s_axis_tready`` from cycle 15392, since
+  1.3 loads the new set at 15384.
+
+With only ``hdr_alias`` mended, only ``errors`` fails, first at beat 1243.
+On the mended RTL all 12 runs pass. The third fault changes no port in a
+simulation without delays, so its test is ``make reset-crossings``, which
+fails on the 1.3 RTL with ``frame_state_q`` and ``configured_q``.
+
+Sign-off's ``faults`` check plants each fault again from
+``tests/faults/`` and passed 3 of 3: ``bench:run/test=errors``,
+``bench:run/test=random_b`` and the crossing check each fail on the planted
+copy. The first try named ``frame_state_q`` as the text to find, which the
+check's table prints on a pass too, and sign-off refused it; the entry now
+looks for the ``VIOLATION`` line.
+
+Development runs
+----------------
+
+Run S is the development build of the new layout, at 8 threads from the
+commits of this record, each stage run again from the one that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - cause and fix
+   * - S1, placement
+     - floorplan check FAIL: 3 ``m_axis`` port registers beyond 150 um,
+       farthest ``u_egress.data_q[32]`` at 170 um
+     - The pin placer packed the 52 pixel-stream pins at 0.84 um in two
+       clusters (642 to 673 um and 711 to 722 um). The held lines of
+       ``flow/global_place_pre.tcl`` gave each cell one 3.78 um row and broke
+       a line whenever a cell stood 60 um past its pin, a rule meant for the
+       south edge, so the east edge took 8 lines.
+   * - S2, placement
+     - FAIL: one register at 163 um
+     - With the drift rule on the south edge only, the greedy lines still
+       started each new line at the next pin and ran out of room. The east
+       and west cells are now dealt in turn to just enough lines and each
+       line is pushed back inside the pins' span.
+   * - S3, placement and global route
+     - placement: ``m_axis`` farthest 120 um, setup met on the placement
+       estimate (``alias_recursion`` +0.835 ns). Global route:
+       ``GRT-0116`` after 2 x 60 iterations, overflow 34 (Metal3 12, Metal4
+       3, Metal5 19)
+     - Every overflow lies at the east mouth of row-buffer channel B
+       (x 712 to 806 um, y 604 to 705 um), one or two tracks over a capacity
+       of 23 to 25, where the channel holds 975 cells at 29% and the block
+       east of the mouth is at 67%. The adjustments of Metal3, Metal4 and
+       Metal5 went from 0.35, 0.15 and 0.1 to 0.3, 0.1 and 0.05.
+   * - S4, global route to the repair rounds
+     - no overflow after 17 iterations; the repair rounds below
+     -
