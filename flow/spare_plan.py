@@ -174,6 +174,8 @@ def main():
         for rx0, ry0, rx1, ry1 in row_spans:
             if ry0 < y1 and ry1 > y0:
                 taken[round(ry0, 3)].append((x0, x1))
+    # A fence edge need not fall on a row boundary, and a cell in a row that the edge cuts lies
+    # neither inside nor outside the fence, so such spans are dropped (align0 in run S4).
     spans = []
     for rx0, ry0, rx1, ry1 in row_spans:
         cuts = sorted(taken[round(ry0, 3)] + [(edge, edge) for fence in fences
@@ -182,7 +184,10 @@ def main():
         for x0, x1 in cuts + [(rx1, rx1)]:
             if x0 - position >= flop_width:
                 middle = ((position + x0) / 2, (ry0 + ry1) / 2)
-                spans.append((position, x0, (ry0 + ry1) / 2, tuple(inside(*middle, fence) for fence in fences)))
+                straddled = any(fence[0] <= middle[0] < fence[2] and ry0 < fence[3] and ry1 > fence[1]
+                                and not (fence[1] <= ry0 and ry1 <= fence[3]) for fence in fences)
+                if not straddled:
+                    spans.append((position, x0, (ry0 + ry1) / 2, tuple(inside(*middle, fence) for fence in fences)))
             position = max(position, x1)
 
     def flop_slot(x, y):
