@@ -116,7 +116,9 @@ foreach net [$block getNets] {
 
 # Sink clusters that straddle a macro get their buffer legalized on one side of it, and the
 # sinks on the far side then hang on a wire of several hundred um (507 ps of clock slew at
-# typical in run E). On leaf nets, sinks beyond CLOCK_LEAF_REACH_UM of the driver get a buffer of their own.
+# typical in run E). The builder also hangs an odd register on a branch net among the buffers
+# it drives (u_merge.scale_long_luma_q[1], 594 um from its driver past the chroma macro, 519 ps
+# in run S). Registers beyond CLOCK_LEAF_REACH_UM of the driver get a buffer of their own.
 set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set far_buffers 0
 foreach net [$block getNets] {
@@ -134,21 +136,18 @@ foreach net [$block getNets] {
     }
     lassign [$driver getLocation] driver_x driver_y
     set far {}
-    set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || ![$master isSequential] || [$master isBlock]
+            || [string match *gcp_* [$master getName]]} {
             continue
-        }
-        if {![[[$iterm getInst] getMaster] isSequential]} {
-            set leaf 0
-            break
         }
         lassign [[$iterm getInst] getLocation] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
             lappend far [list $iterm $x $y]
         }
     }
-    if {!$leaf || [llength $far] == 0} {
+    if {[llength $far] == 0} {
         continue
     }
     set sum_x 0

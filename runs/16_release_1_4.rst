@@ -114,5 +114,26 @@ commits of this record, each stage run again from the one that changed.
        east of the mouth is at 67%. The adjustments of Metal3, Metal4 and
        Metal5 went from 0.35, 0.15 and 0.1 to 0.3, 0.1 and 0.05.
    * - S4, global route to the repair rounds
-     - no overflow after 17 iterations; the repair rounds below
+     - no overflow after 17 iterations; setup at global route -0.677 ns
+       before repair; the repair rounds below
      -
+   * - S5, spares
+     - ``FLW-1202``: no free place for ``spare_align0_sdfrbpq_0`` within
+       80 um of its centre (the nearest at 118 um)
+     - The recursion fence's top edge (598.431 um) cuts the row from 597.24
+       to 601.02 um. The plan counted a free span in that row as outside the
+       fence and centred ``align0`` 2.9 um above it, while ``flow/spares.tcl``
+       rightly refuses a cell that overlaps a fence it is not in, and the
+       rows above are full. The plan now counts a span in a row that a fence
+       edge cuts on neither side: 951 cells in 54 clusters, all placed.
+
+The repair rounds on the routed database printed::
+
+    5_4_eco  Routed: setup 0.050 ns, hold 0.017 ns, slew 29, capacitance 3.
+    5_4_eco  pix_clk registers from 1.931 to 2.531 ns on extracted parasitics.
+    5_4_eco  172 skew buffers added on the routed tree.
+    5_4_eco  Repaired: setup 0.303 ns, hold 0.100 ns, slew 2, capacitance 3.
+    5_5_eco  Routed: setup 0.275 ns, hold 0.088 ns, slew 2, capacitance 3.
+    5_5_eco  Repaired: setup 0.409 ns, hold 0.102 ns, slew 2, capacitance 3.
+    5_6_eco  Routed: setup 0.379 ns, hold 0.100 ns, slew 2, capacitance 3.
+    5_6_eco  Repaired: setup 0.405 ns, hold 0.100 ns, slew 2, capacitance 3.
