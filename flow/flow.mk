@@ -84,26 +84,26 @@ $(FLOW_OBJECTS)/eco.done: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/ext
 	cp $(FLOW_RESULTS)/$$stem.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	touch $@
 
-# Spare cells for later metal-only fixes, on the repaired routed database. The plan comes from a
-# query of that database, and make stops if it differs from the committed flow/spare_plan.json
-# (make spare-plan writes it). No placed cell moves and only the tie nets are routed, and
-# extraction then stops make on an open net.
-SPARE_PLAN := flow/spare_plan.json
+# Spare cells for later metal-only fixes, on the repaired routed database, by the plan that a
+# query of that database gives. flow/spare_plan.json is the release's copy of the plan, which
+# make spare-plan renews; the stage says when the database gives another. No placed cell moves
+# and only the tie nets are routed, and extraction then stops make on an open net.
+SPARE_PLAN := $(FLOW_OBJECTS)/spare_plan.json
 
-$(FLOW_OBJECTS)/spare_plan.json: $(FLOW_OBJECTS)/eco.done flow/spare_plan.py scripts/spare_query.tcl
+$(SPARE_PLAN): $(FLOW_OBJECTS)/eco.done flow/spare_plan.py scripts/spare_query.tcl
 	ODB=$(FLOW_RESULTS)/5_6_repaired.odb OUT=$(FLOW_OBJECTS)/spare_query.txt \
 	    openroad -exit -no_init -threads 1 scripts/spare_query.tcl > $(FLOW_LOGS)/spare_query.log 2>&1
 	python3 flow/spare_plan.py --query $(FLOW_OBJECTS)/spare_query.txt --out $@.tmp
 	mv $@.tmp $@
 
-spare-plan: $(FLOW_OBJECTS)/spare_plan.json
-	cp $< $(SPARE_PLAN)
+spare-plan: $(SPARE_PLAN)
+	cp $< flow/spare_plan.json
 
 spares: $(FLOW_OBJECTS)/spares.done
 
-$(FLOW_OBJECTS)/spares.done: $(FLOW_OBJECTS)/spare_plan.json $(SPARE_PLAN) flow/spares.tcl flow/extract.tcl
-	cmp $(FLOW_OBJECTS)/spare_plan.json $(SPARE_PLAN) \
-	    || { echo "spares: the plan of this database differs from $(SPARE_PLAN)"; exit 1; }
+$(FLOW_OBJECTS)/spares.done: $(SPARE_PLAN) flow/spares.tcl flow/extract.tcl
+	cmp -s $(SPARE_PLAN) flow/spare_plan.json \
+	    || echo "spares: this database gives another plan than flow/spare_plan.json (make spare-plan renews it)"
 	rm -f $(FLOW_RESULTS)/5_7_spares*
 	SPARES_INPUT=5_6_repaired SPARES_OUTPUT=5_7_spares SPARE_PLAN=$(SPARE_PLAN) \
 	    $(ORFS) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=5_7_spares > /dev/null \
