@@ -465,11 +465,10 @@ resource, with the bench run (``+test=NAME``) that checks it. Edges are
 ``pix_clk`` rising edges, and ``cfg_clk`` rises on the odd ones. Edges ``a1``,
 ``a2`` and ``e3`` of a reset are those of the table above.
 
-The run names are those of release 1.0. In release 1.1 the ``regmap`` sequence
-opens the ``black_phase`` run, which also writes ``PHASE_LEVELS0`` and
-``PHASE_LEVELS1`` on the edge that clears ``UPDATE`` and on the next
-``cfg_clk`` edge, and loads them on the ``a2`` edge of a ``cfg_rst_n``. In
-release 1.3 the whole ``black_phase`` sequence opens the ``lock`` run.
+The ``lock`` run opens with the register-map sequence, which also writes
+``PHASE_LEVELS0`` and ``PHASE_LEVELS1`` on the edge that clears ``UPDATE``
+and on the next ``cfg_clk`` edge, and loads them on the ``a2`` edge of a
+``cfg_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +479,14 @@ release 1.3 the whole ``black_phase`` sequence opens the ``lock`` run.
      - run
    * - a write and a read of one register on the same ``cfg_clk`` edge
      - the read returns the value from before the write
-     - ``regmap`` (``RATIO``, ``KNEE``, an unmapped address), ``errors``
+     - ``lock`` (``RATIO``, ``KNEE``, an unmapped address), ``errors``
        (``STATUS``, ``CONTROL``)
    * - ``AW`` and ``W`` on one edge, or on different edges
      - the write takes place on the edge of the later handshake, and whatever
        depends on it (a start of frame finding ``UPDATE``, a ``STATUS`` clear)
        counts from that edge; ``awready`` and ``wready`` follow the slave rules
        above on every edge
-     - ``regmap`` (``W`` two edges after ``AW``, ``AW`` three after ``W``),
+     - ``lock`` (``W`` two edges after ``AW``, ``AW`` three after ``W``),
        ``update`` and ``errors`` (``UPDATE`` and ``STATUS`` writes with one
        channel two edges late)
    * - a configuration write while ``UPDATE`` is set
