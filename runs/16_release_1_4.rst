@@ -127,7 +127,25 @@ commits of this record, each stage run again from the one that changed.
        rows above are full. The plan now counts a span in a row that a fence
        edge cuts on neither side: 951 cells in 54 clusters, all placed.
 
-The repair rounds on the routed database printed::
+   * - S6, sign-off of the S5 layout
+     - ``clocks`` FAIL: 519 ps of slew at ``u_merge.scale_long_luma_q[1]/CLK``
+       at typical (bar 150 ps), in both modes, 1 of 3,836 clock pins. The other
+       25 checks that had ended passed; ``drc``, ``lvs``, ``faults`` and the
+       rest had not ended when the run was stopped.
+     - The tree builder hung that register on the branch net
+       ``clknet_3_0__leaf_u_merge.gated_clk`` among the six leaf buffers it
+       drives, 594 um from its driver in channel C and past the chroma
+       macro (1.7 mm of wire). ``flow/cts_post.tcl`` gave a buffer of their
+       own only to far registers of nets that drive registers alone; it now
+       does so on branch nets too, leaving clock gates and macros where they
+       are (11 nets, against 7). The spare stage now places the plan that
+       the database gives, since the committed copy as a hard stop halted
+       the flow after any change ahead of it.
+
+Run S was stopped there and run T started, since both would have ended
+within minutes of each other.
+
+The repair rounds on the routed database of S5 printed::
 
     5_4_eco  Routed: setup 0.050 ns, hold 0.017 ns, slew 29, capacitance 3.
     5_4_eco  pix_clk registers from 1.931 to 2.531 ns on extracted parasitics.

@@ -11,7 +11,10 @@ ECO 2 (release 1.2's spares) on 1.1's final database, and the ``pennon_hdr_eco2`
 run O8's. Run P, the 1.2 release run, compared all three designs' figures with the file
 and matched 17 of 17 on each. Runs Q1 to Q6 are ECO 3 (release 1.3's lock, in metal alone)
 on 1.2's final database, and the ``pennon_hdr_eco3`` rows are run Q6's. Run R, the 1.3
-release run, compared all four designs' figures with the file and matched 17 of 17 on each. Timing is at the slow corner
+release run, compared all four designs' figures with the file and matched 17 of 17 on each. Runs S and T
+are release 1.4, laid out afresh from its RTL: S is the development build and T the
+clean ``make signoff`` of the release commit, whose ``--record`` renewed the
+``pennon_hdr`` rows, which until then held run H's figures of release 1.0. Timing is at the slow corner
 (setup) and the fast corner (hold) with the functional constraints, 5% OCV
 and 260 ps setup uncertainty, and ideal clocks before the clock tree. Area
 is standard-cell area without the six macros (900,614 um2).
