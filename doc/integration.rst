@@ -8,8 +8,8 @@ it expects the chip to bring two related clocks, two asynchronous resets,
 the test controls and power on TopMetal1. Ports and registers are in
 :doc:`interface`, and what the block computes is in :doc:`specification`.
 
-The figures on this page come from run S, the signed-off ``make signoff``
-of release 1.4, commit FILL (see ``runs/FILL``). The tables marked as
+The figures on this page come from run T, the ``make signoff`` of release
+1.4 from a clean clone of commit ab06ab2 (see ``runs/16_release_1_4.rst``). The tables marked as
 generated are rewritten by a script from the views of a run, and the last
 section lists the commands. A few sentences quote earlier runs, and say so.
 
@@ -233,7 +233,7 @@ The tone mapper must match the ``pix_clk`` insertion, which the
 specification limits to 2.7 ns at the slow corner. Port budgets count from
 the mean arrival at the block's registers, so the chip's registers that face
 the block should see their edge at about the arrival at the ``pix_clk`` pin
-plus the register mean in the table. Run S's skew across the ``pix_clk``
+plus the register mean in the table. Run T's skew across the ``pix_clk``
 flops is FILL ns at the slow corner on sign-off's extraction, within the
 specification's 0.6 ns.
 
@@ -281,7 +281,7 @@ two pins.
 
 .. end of generated table
 
-In run S the smallest lead and lag of the table bind: ``cfg_clk`` must
+In run T the smallest lead and lag of the table bind: ``cfg_clk`` must
 reach its pin no more than about FILL ns before ``pix_clk`` and no more than
 FILL ns after it.
 
@@ -497,7 +497,8 @@ Three things are not in the models, and the chip has to allow for them:
   output against the block's shortest figure.
 
 Each output pin carries the block's own wiring on its net as capacitance
-(up to FILL pF in the slow model, on ``FILL``), and the tables count it in
+(up to 0.411 pF in the slow model, on ``scan_out[3]``, whose last flop is far
+from the pin), and the tables count it in
 the load. OpenSTA at the chip adds it to the load as it
 should. With ideal clocks it also takes the model's tree path out of every
 clock-to-output, so before the chip's tree is built the outputs look faster
@@ -772,7 +773,7 @@ dropped and sets ``REFUSED``.
 The two beats of a pixel pair leave ``L`` and ``L + 1`` cycles after the
 column tick that completes the window of the pair's odd pixel. ``L`` is
 25 cycles in this RTL, counted from the cycle in which the completing beat
-is accepted, as the bench measures it in each of its 12 runs in run S
+is accepted, as the bench measures it in each of its 12 runs in run T
 (``sink: output latency L = 25 cycles``).
 
 Scan
@@ -891,7 +892,7 @@ every hand-off view include them. The netlist holds the spares and their tie
 cells, which an equivalence check at the chip sees as logic with no path to
 any port.
 
-The spares sit in FILL clusters placed where the logic is, so that every
+The spares sit in 53 clusters placed where the logic is, so that every
 standard cell of the block lies within 150 um of a spare of each kind, and
 they take about 2% of the standard-cell area. A cluster holds one or more
 sets of ten kinds and its own tie cells. Names are
@@ -904,7 +905,7 @@ most cells around it and numbered from 0, west to east (``window0``,
 
 .. generated table: spare_kinds
 
-.. list-table:: Spare kinds of release 1.2 (run P), farthest standard cell from a spare of the kind
+.. list-table:: Spare kinds of run T, and the farthest standard cell from a spare of each kind
    :header-rows: 1
 
    * - kind
@@ -914,68 +915,68 @@ most cells around it and numbered from 0, west to east (``window0``,
      - farthest (um)
    * - ``sdfrbpq``
      - ``sg13g2_sdfrbpq_1``
-     - 70
-     - 4445.3
-     - 132.9
+     - 69
+     - 4381.8
+     - 135.7
    * - ``nand2``
      - ``sg13g2_nand2_1``
-     - 70
-     - 508.0
-     - 136.2
+     - 69
+     - 500.8
+     - 132.8
    * - ``nor2``
      - ``sg13g2_nor2_1``
-     - 70
-     - 508.0
-     - 136.3
+     - 69
+     - 500.8
+     - 133.8
    * - ``inv``
      - ``sg13g2_inv_1``
-     - 70
-     - 381.0
-     - 132.6
+     - 69
+     - 375.6
+     - 135.2
    * - ``mux2``
      - ``sg13g2_mux2_1``
-     - 70
-     - 1270.1
-     - 136.7
+     - 69
+     - 1251.9
+     - 132.5
    * - ``a21oi``
      - ``sg13g2_a21oi_1``
-     - 70
-     - 635.0
-     - 134.6
+     - 69
+     - 626.0
+     - 135.9
    * - ``o21ai``
      - ``sg13g2_o21ai_1``
-     - 70
-     - 635.0
-     - 135.7
+     - 69
+     - 626.0
+     - 138.1
    * - ``xor2``
      - ``sg13g2_xor2_1``
-     - 70
-     - 1016.1
-     - 138.0
+     - 69
+     - 1001.5
+     - 140.3
    * - ``xnor2``
      - ``sg13g2_xnor2_1``
-     - 70
-     - 1016.1
-     - 134.1
+     - 69
+     - 1001.5
+     - 139.1
    * - ``buf``
      - ``sg13g2_buf_2``
-     - 70
-     - 635.0
-     - 139.3
+     - 69
+     - 626.0
+     - 136.6
    * - ``tielo``
      - ``sg13g2_tielo``
-     - 210
-     - 1524.1
+     - 207
+     - 1502.3
      - tie
    * - ``tiehi``
      - ``sg13g2_tiehi``
-     - 56
-     - 406.4
+     - 53
+     - 384.7
      - tie
    * - total
      -
-     - 966
-     - 12980.2
+     - 950
+     - 12778.8
      -
 
 .. end of generated table
@@ -1009,7 +1010,7 @@ cluster's centre and its sets.
 
 .. generated table: spare_clusters
 
-.. list-table:: Spare clusters of release 1.2 (run P): centre, sets, cells, and the farthest cell from the centre
+.. list-table:: Spare clusters of run T: centre, sets, cells, and the farthest cell from the centre
    :header-rows: 1
 
    * - cluster
@@ -1018,285 +1019,270 @@ cluster's centre and its sets.
      - cells
      - spread (um)
    * - ``align0``
-     - 1128, 801
+     - 1168, 581
      - 2
      - 27
-     - 21
-   * - ``align1``
-     - 1148, 641
-     - 2
-     - 27
-     - 29
-   * - ``align2``
-     - 1368, 401
-     - 1
      - 14
-     - 7
-   * - ``align3``
-     - 1368, 661
+   * - ``align1``
+     - 1248, 681
      - 1
      - 14
      - 11
+   * - ``align2``
+     - 1348, 341
+     - 1
+     - 14
+     - 16
+   * - ``align3``
+     - 1368, 301
+     - 1
+     - 14
+     - 13
    * - ``align4``
-     - 1388, 981
+     - 1448, 661
      - 1
      - 14
-     - 8
+     - 10
    * - ``align5``
-     - 1428, 321
+     - 1548, 941
      - 1
      - 14
-     - 14
+     - 20
    * - ``align6``
-     - 1588, 701
-     - 1
-     - 14
-     - 9
-   * - ``align7``
      - 1668, 661
      - 1
      - 14
-     - 8
+     - 10
    * - ``cfg0``
-     - 548, 161
+     - 428, 101
      - 1
      - 14
-     - 11
+     - 7
    * - ``cfg1``
-     - 648, 21
+     - 628, 21
      - 1
      - 14
      - 8
    * - ``cfg2``
-     - 668, 201
+     - 648, 141
      - 1
      - 14
-     - 11
+     - 18
    * - ``cfg3``
-     - 748, 41
+     - 708, 141
      - 1
      - 14
-     - 9
+     - 15
    * - ``cfg4``
-     - 928, 41
-     - 1
-     - 14
-     - 12
-   * - ``cfg5``
-     - 1048, 101
+     - 888, 41
      - 2
      - 27
-     - 44
+     - 19
+   * - ``cfg5``
+     - 1068, 161
+     - 2
+     - 27
+     - 28
    * - ``cfg6``
-     - 1228, 61
+     - 1128, 41
      - 1
      - 14
      - 7
    * - ``cfg7``
-     - 1368, 221
+     - 1348, 101
+     - 1
+     - 14
+     - 11
+   * - ``chroma0``
+     - 1308, 1041
+     - 2
+     - 27
+     - 15
+   * - ``chroma1``
+     - 1328, 941
+     - 2
+     - 27
+     - 35
+   * - ``filter0``
+     - 688, 281
+     - 1
+     - 14
+     - 11
+   * - ``filter1``
+     - 688, 361
+     - 1
+     - 14
+     - 9
+   * - ``filter2``
+     - 868, 381
+     - 1
+     - 14
+     - 9
+   * - ``filter3``
+     - 928, 261
+     - 2
+     - 27
+     - 16
+   * - ``filter4``
+     - 1128, 381
      - 2
      - 27
      - 11
-   * - ``chroma0``
-     - 1168, 981
-     - 3
-     - 40
-     - 63
-   * - ``filter0``
-     - 448, 321
-     - 2
-     - 27
-     - 33
-   * - ``filter1``
-     - 648, 381
+   * - ``filter5``
+     - 1288, 241
      - 1
      - 14
-     - 10
-   * - ``filter2``
-     - 868, 261
-     - 1
-     - 14
-     - 10
-   * - ``filter3``
-     - 968, 341
-     - 1
-     - 14
-     - 12
-   * - ``filter4``
-     - 1008, 321
-     - 1
-     - 14
-     - 12
+     - 11
    * - ``ingress0``
-     - 68, 281
+     - 88, 301
      - 1
      - 14
-     - 8
+     - 7
    * - ``ingress1``
-     - 148, 81
+     - 228, 121
      - 1
      - 14
-     - 8
+     - 7
    * - ``ingress2``
-     - 268, 301
-     - 1
-     - 14
-     - 7
-   * - ``ingress3``
-     - 328, 101
-     - 1
-     - 14
-     - 7
-   * - ``merge0``
-     - 1488, 1041
-     - 1
-     - 14
-     - 8
-   * - ``merge1``
-     - 1568, 121
-     - 1
-     - 14
-     - 7
-   * - ``merge2``
-     - 1588, 321
+     - 348, 321
      - 2
      - 27
+     - 17
+   * - ``merge0``
+     - 1568, 181
+     - 1
      - 14
+     - 7
+   * - ``merge1``
+     - 1568, 321
+     - 1
+     - 14
+     - 14
+   * - ``merge2``
+     - 1568, 421
+     - 2
+     - 27
+     - 18
    * - ``merge3``
-     - 1668, 1021
+     - 1748, 1001
      - 1
      - 14
      - 13
    * - ``merge4``
-     - 1748, 301
+     - 1788, 301
+     - 1
+     - 14
+     - 12
+   * - ``merge5``
+     - 1808, 381
      - 1
      - 14
      - 10
-   * - ``merge5``
-     - 1748, 321
-     - 1
-     - 14
-     - 14
    * - ``merge6``
-     - 1828, 981
-     - 2
-     - 27
-     - 11
-   * - ``merge7``
-     - 1868, 301
-     - 2
-     - 27
-     - 15
-   * - ``merge8``
-     - 1908, 941
+     - 1888, 941
      - 1
      - 14
-     - 9
-   * - ``merge9``
-     - 2008, 301
-     - 1
-     - 14
-     - 7
-   * - ``northeast0``
-     - 1708, 1201
-     - 1
-     - 14
-     - 7
+     - 13
    * - ``output0``
      - 1908, 681
-     - 1
-     - 14
-     - 10
-   * - ``recursion0``
-     - 1108, 501
+     - 2
+     - 27
+     - 13
+   * - ``southwest0``
+     - 148, 21
      - 1
      - 14
      - 8
-   * - ``recursion1``
-     - 1188, 301
-     - 3
-     - 40
-     - 23
    * - ``window0``
      - 48, 1101
      - 1
      - 14
      - 9
    * - ``window1``
-     - 128, 621
+     - 108, 621
      - 1
      - 14
-     - 12
+     - 15
    * - ``window10``
-     - 868, 581
+     - 848, 781
      - 1
      - 14
-     - 12
+     - 17
    * - ``window11``
-     - 908, 901
-     - 1
-     - 14
-     - 14
+     - 888, 581
+     - 2
+     - 27
+     - 20
    * - ``window12``
-     - 928, 741
+     - 908, 941
      - 2
      - 27
-     - 16
+     - 31
    * - ``window13``
-     - 948, 961
-     - 1
-     - 14
-     - 12
-   * - ``window14``
-     - 968, 1081
-     - 1
-     - 14
-     - 11
-   * - ``window15``
-     - 1048, 521
+     - 988, 541
      - 2
      - 27
-     - 29
-   * - ``window2``
-     - 248, 1101
+     - 18
+   * - ``window14``
+     - 1028, 781
+     - 2
+     - 27
+     - 31
+   * - ``window15``
+     - 1028, 1061
      - 1
      - 14
-     - 10
+     - 9
+   * - ``window16``
+     - 1068, 981
+     - 1
+     - 14
+     - 15
+   * - ``window17``
+     - 1148, 901
+     - 2
+     - 27
+     - 24
+   * - ``window2``
+     - 268, 1101
+     - 1
+     - 14
+     - 8
    * - ``window3``
-     - 368, 641
+     - 348, 641
      - 1
      - 14
      - 10
    * - ``window4``
-     - 488, 1121
+     - 488, 621
+     - 1
+     - 14
+     - 13
+   * - ``window5``
+     - 508, 1121
      - 1
      - 14
      - 9
-   * - ``window5``
+   * - ``window6``
+     - 528, 301
+     - 2
+     - 27
+     - 16
+   * - ``window7``
      - 568, 1101
      - 1
      - 14
-     - 12
-   * - ``window6``
-     - 608, 621
-     - 1
-     - 14
-     - 12
-   * - ``window7``
-     - 788, 1121
-     - 1
-     - 14
-     - 12
+     - 11
    * - ``window8``
-     - 828, 381
+     - 728, 661
      - 1
      - 14
      - 10
    * - ``window9``
-     - 828, 601
+     - 788, 1121
      - 1
      - 14
-     - 18
+     - 9
 
 .. end of generated table
 

@@ -10,10 +10,9 @@ SG13G2 as one level, `pennon_hdr`, at 115 MHz, with six 512x64 SRAM macros.
 
 ![Routed layout of pennon_hdr](doc/figures/layout.png)
 
-The routed layout of release 1.0 (run H), kept until the layout figure of
-release 1.4 is drawn from its signed-off database: the four row buffers in
-the west column, the two alignment macros at the east edge, the logic
-between and below them.
+The routed layout of release 1.4 (run T): the four row buffers in the west
+column, the two alignment macros at the east edge, the logic between and
+below them, with the spare clusters among it.
 
 ## Status
 
