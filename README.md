@@ -41,8 +41,14 @@ check. Sign-off's `faults` check plants each fault again from
 (`doc/integration.rst`, Changes from release 1.3). The runs are in
 `runs/16_release_1_4.rst`.
 
-What is open: the sign-off of the new layout is running. CI passed 7 of 7
-in a clean clone of 59fb593 with an empty HOME.
+What is open: run T, one `make signoff NUM_CORES=8` from a clean clone of
+commit ab06ab2, built the layout (setup +0.410 ns at slow, hold +0.093 ns at
+fast, `alias_recursion` +0.562 ns, `runs/excerpts/1.4`) and its sign-off is
+still running. Of its checks, 27 have passed (LVS among them) and `drc`,
+`faults`, `goals` and `record` have not ended, so release 1.4 has no
+verdict yet. CI passed 7 of 7 in a clean clone of fc0b099 with an empty
+HOME; the commits after it change only documents, figures, run records and
+the release's copy of the spare plan.
 
 
 ## Earlier releases
