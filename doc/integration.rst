@@ -83,7 +83,7 @@ AXI4-Lite slave on the south edge, west half.
 
 .. generated table: pins
 
-.. list-table:: Pin groups of run I (commit 329dce0)
+.. list-table:: Pin groups of run T (commit ab06ab2)
    :header-rows: 1
 
    * - group
@@ -125,12 +125,12 @@ AXI4-Lite slave on the south edge, west half.
      - 51
      - east
      - Metal3
-     - 642.18 to 721.14
+     - 642.18 to 721.98
    * - ``m_axis_tready``
      - 1
      - east
      - Metal3
-     - 721.98
+     - 713.58
    * - AXI4-Lite inputs
      - 57
      - south
@@ -140,7 +140,7 @@ AXI4-Lite slave on the south edge, west half.
      - 41
      - south
      - Metal2
-     - 723.36 to 998.88
+     - 340.32 to 997.92
    * - ``scan_in``
      - 8
      - south
@@ -199,7 +199,7 @@ model gives the chip, without derate.
 
 .. generated table: clocks
 
-.. list-table:: Clock insertion from the pins (ns), run I (commit 329dce0)
+.. list-table:: Clock insertion from the pins (ns), run T (commit ab06ab2)
    :header-rows: 1
 
    * - corner
@@ -209,23 +209,23 @@ model gives the chip, without derate.
      - cfg_clk registers (mean)
      - model's pix_clk tree path
    * - slow_1p08V_125C
-     - 1.802 to 2.381 (2.007)
-     - 0.579
-     - 1.478 to 1.575
-     - 1.522 to 1.878 (1.659)
-     - 1.407 to 2.267
+     - 1.975 to 2.462 (2.075)
+     - 0.488
+     - 1.574 to 1.616
+     - 1.854 to 2.071 (1.926)
+     - 1.499 to 2.345
    * - typ_1p20V_25C
-     - 1.163 to 1.622 (1.313)
-     - 0.460
-     - 0.954 to 1.012
-     - 0.971 to 1.201 (1.063)
-     - 0.908 to 1.545
+     - 1.276 to 1.693 (1.360)
+     - 0.417
+     - 1.015 to 1.043
+     - 1.176 to 1.327 (1.230)
+     - 0.967 to 1.612
    * - fast_1p32V_m40C
-     - 0.808 to 1.177 (0.921)
-     - 0.369
-     - 0.668 to 0.706
-     - 0.676 to 0.823 (0.734)
-     - 0.636 to 1.121
+     - 0.873 to 1.253 (0.957)
+     - 0.380
+     - 0.712 to 0.732
+     - 0.817 to 0.918 (0.851)
+     - 0.678 to 1.193
 
 .. end of generated table
 
@@ -234,7 +234,7 @@ specification limits to 2.7 ns at the slow corner. Port budgets count from
 the mean arrival at the block's registers, so the chip's registers that face
 the block should see their edge at about the arrival at the ``pix_clk`` pin
 plus the register mean in the table. Run T's skew across the ``pix_clk``
-flops is FILL ns at the slow corner on sign-off's extraction, within the
+flops is 0.488 ns at the slow corner on sign-off's extraction, within the
 specification's 0.6 ns.
 
 The chip must also keep the two clock pins in phase. A ``cfg_clk`` edge that
@@ -247,7 +247,7 @@ two pins.
 
 .. generated table: crossings
 
-.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run I (commit 329dce0)
+.. list-table:: Worst slack between the clocks (ns), and the cfg_clk phase at the pins that it allows, run T (commit ab06ab2)
    :header-rows: 1
 
    * - corner
@@ -258,32 +258,32 @@ two pins.
      - cfg_clk may lead by
      - cfg_clk may lag by
    * - slow_1p08V_125C
-     - 1.740
-     - 1.220
-     - 4.780
-     - 0.381
-     - 0.381
-     - 1.220
+     - 1.390
+     - 0.724
+     - 2.985
+     - 0.433
+     - 0.433
+     - 0.724
    * - typ_1p20V_25C
-     - 2.652
-     - 0.731
-     - 6.273
-     - 0.204
-     - 0.204
-     - 0.731
+     - 2.423
+     - 0.425
+     - 5.179
+     - 0.238
+     - 0.238
+     - 0.425
    * - fast_1p32V_m40C
-     - 3.147
-     - 0.455
-     - 7.101
-     - 0.103
-     - 0.103
-     - 0.455
+     - 3.025
+     - 0.254
+     - 6.411
+     - 0.113
+     - 0.113
+     - 0.254
 
 .. end of generated table
 
 In run T the smallest lead and lag of the table bind: ``cfg_clk`` must
-reach its pin no more than about FILL ns before ``pix_clk`` and no more than
-FILL ns after it.
+reach its pin no more than about 0.113 ns before ``pix_clk`` and no more than
+0.254 ns after it, both at the fast corner.
 
 Port timing
 -----------
@@ -348,83 +348,83 @@ slack is time by which its data may change early.
 
 .. generated table: ports_func
 
-.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run I (commit 329dce0)
+.. list-table:: Worst slack at the ports in func mode (ns), hand-off SDC, run T (commit ab06ab2)
    :header-rows: 1
 
    * - group
      - setup
      - hold
    * - ``pix_rst_n``
-     - 8.175 (slow, ``pix_rst_n``)
+     - 8.162 (slow, ``pix_rst_n``)
      - not timed
    * - ``cfg_rst_n``
-     - 8.216 (slow, ``cfg_rst_n``)
+     - 8.204 (slow, ``cfg_rst_n``)
      - not timed
    * - sensor stream inputs
-     - 1.409 (slow, ``s_axis_tuser[0]``)
-     - 0.235 (fast, ``s_axis_tuser[0]``)
+     - 1.310 (slow, ``s_axis_tuser[0]``)
+     - 0.223 (fast, ``s_axis_tlast``)
    * - ``s_axis_tready``
-     - 2.381 (slow, ``s_axis_tready``)
-     - 0.181 (fast, ``s_axis_tready``)
+     - 2.134 (slow, ``s_axis_tready``)
+     - 0.189 (fast, ``s_axis_tready``)
    * - pixel stream outputs
-     - 0.555 (slow, ``m_axis_tdata[20]``)
-     - 0.185 (fast, ``m_axis_tdata[2]``)
+     - 0.594 (slow, ``m_axis_tdata[5]``)
+     - 0.190 (fast, ``m_axis_tdata[14]``)
    * - ``m_axis_tready``
-     - 2.095 (slow, ``m_axis_tready``)
-     - 0.365 (fast, ``m_axis_tready``)
+     - 1.947 (slow, ``m_axis_tready``)
+     - 0.350 (fast, ``m_axis_tready``)
    * - AXI4-Lite inputs
-     - 3.182 (slow, ``s_axil_wstrb[0]``)
-     - 0.106 (fast, ``s_axil_wdata[28]``)
+     - 2.710 (slow, ``s_axil_wstrb[2]``)
+     - 0.102 (fast, ``s_axil_awaddr[7]``)
    * - AXI4-Lite outputs
-     - 7.091 (slow, ``s_axil_rdata[17]``)
-     - 0.166 (fast, ``s_axil_arready``)
+     - 6.949 (slow, ``s_axil_rdata[16]``)
+     - 0.182 (fast, ``s_axil_wready``)
    * - ``scan_in``
-     - 2.461 (slow, ``scan_in[4]``)
-     - 0.195 (fast, ``scan_in[6]``)
+     - 2.229 (slow, ``scan_in[3]``)
+     - 0.199 (fast, ``scan_in[7]``)
    * - ``scan_out``
-     - 2.671 (slow, ``scan_out[6]``)
-     - 0.224 (fast, ``scan_out[2]``)
+     - 2.701 (slow, ``scan_out[7]``)
+     - 0.249 (fast, ``scan_out[5]``)
 
 .. end of generated table
 
 .. generated table: ports_shift
 
-.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run I (commit 329dce0)
+.. list-table:: Worst slack at the ports in shift mode (ns), hand-off SDC, run T (commit ab06ab2)
    :header-rows: 1
 
    * - group
      - setup
      - hold
    * - ``pix_rst_n``
-     - 12.495 (slow, ``pix_rst_n``)
+     - 12.526 (slow, ``pix_rst_n``)
      - not timed
    * - ``cfg_rst_n``
-     - 10.582 (slow, ``cfg_rst_n``)
+     - 10.486 (slow, ``cfg_rst_n``)
      - not timed
    * - sensor stream inputs
-     - 32.714 (slow, ``s_axis_tuser[0]``)
-     - 0.235 (fast, ``s_axis_tuser[0]``)
+     - 32.615 (slow, ``s_axis_tuser[0]``)
+     - 0.223 (fast, ``s_axis_tlast``)
    * - ``s_axis_tready``
-     - 14.321 (slow, ``s_axis_tready``)
-     - 0.181 (fast, ``s_axis_tready``)
+     - 14.066 (slow, ``s_axis_tready``)
+     - 0.189 (fast, ``s_axis_tready``)
    * - pixel stream outputs
-     - 12.495 (slow, ``m_axis_tdata[20]``)
-     - 0.185 (fast, ``m_axis_tdata[2]``)
+     - 12.526 (slow, ``m_axis_tdata[5]``)
+     - 0.190 (fast, ``m_axis_tdata[14]``)
    * - ``m_axis_tready``
-     - 33.400 (slow, ``m_axis_tready``)
-     - 0.365 (fast, ``m_axis_tready``)
+     - 33.252 (slow, ``m_axis_tready``)
+     - 0.350 (fast, ``m_axis_tready``)
    * - AXI4-Lite inputs
-     - 25.791 (slow, ``s_axil_wstrb[0]``)
-     - 0.106 (fast, ``s_axil_wdata[28]``)
+     - 25.320 (slow, ``s_axil_wstrb[2]``)
+     - 0.102 (fast, ``s_axil_awaddr[7]``)
    * - AXI4-Lite outputs
-     - 10.582 (slow, ``s_axil_rdata[17]``)
-     - 0.166 (fast, ``s_axil_arready``)
+     - 10.486 (slow, ``s_axil_rdata[16]``)
+     - 0.182 (fast, ``s_axil_wready``)
    * - ``scan_in``
-     - 28.116 (slow, ``scan_in[4]``)
-     - 0.195 (fast, ``scan_in[6]``)
+     - 27.884 (slow, ``scan_in[3]``)
+     - 0.199 (fast, ``scan_in[7]``)
    * - ``scan_out``
-     - 28.325 (slow, ``scan_out[6]``)
-     - 0.224 (fast, ``scan_out[2]``)
+     - 28.356 (slow, ``scan_out[7]``)
+     - 0.249 (fast, ``scan_out[5]``)
 
 .. end of generated table
 
@@ -437,7 +437,7 @@ repeats them.
 
 .. generated table: references
 
-.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run I (commit 329dce0)
+.. list-table:: Reference registers of the hand-off SDC, ps from the registers' mean clock arrival, run T (commit ab06ab2)
    :header-rows: 1
 
    * - mode
@@ -448,28 +448,28 @@ repeats them.
      - fast_1p32V_m40C
    * - func
      - ``cfg_clk``
-     - ``u_csr.g_filter[1].g_word[0].word_q[10]$_SDFFE_PN0P_/CLK``
-     - +12.0
-     - +12.1
-     - +8.4
+     - ``u_csr.shift_b_q[0]$_SDFFE_PN0P_/CLK``
+     - -3.2
+     - +1.4
+     - +2.0
    * - func
      - ``pix_clk``
-     - ``u_chroma.pending_chroma1_q[10]$_DFF_P_/CLK``
-     - +0.7
-     - -0.0
-     - -0.9
+     - ``u_align.slot[1]$_DFF_P_/CLK``
+     - -4.0
+     - +1.0
+     - -1.1
    * - shift
      - ``cfg_clk``
-     - ``u_csr.g_filter[1].g_word[0].word_q[10]$_SDFFE_PN0P_/CLK``
-     - +12.0
-     - +12.1
-     - +8.4
+     - ``u_csr.shift_b_q[0]$_SDFFE_PN0P_/CLK``
+     - -3.2
+     - +1.4
+     - +2.0
    * - shift
      - ``pix_clk``
-     - ``u_chroma.pending_chroma1_q[10]$_DFF_P_/CLK``
-     - +0.7
-     - -0.0
-     - -0.9
+     - ``u_align.slot[1]$_DFF_P_/CLK``
+     - -4.0
+     - +1.0
+     - -1.1
 
 .. end of generated table
 
@@ -515,7 +515,7 @@ differs from the block's longest by the same 5%.
 
 .. generated table: models
 
-.. list-table:: Model against the block at slow_1p08V_125C (ns), run I (commit 329dce0)
+.. list-table:: Model against the block at slow_1p08V_125C (ns), run T (commit ab06ab2)
    :header-rows: 1
 
    * - port
@@ -525,55 +525,55 @@ differs from the block's longest by the same 5%.
      - block longest
      - block shortest
    * - ``s_axis_tvalid``
-     - 1.213
-     - 1.348
+     - 1.115
+     - 1.262
      -
      -
      -
    * - ``s_axis_tdata[11]``
-     - -0.739
-     - -0.603
+     - -0.889
+     - -0.753
      -
      -
      -
    * - ``m_axis_tready``
-     - -0.188
-     - -0.029
+     - -0.111
+     - 0.056
      -
      -
      -
    * - ``s_axil_wdata[31]``
-     - -0.412
-     - -0.289
+     - -0.199
+     - -0.047
      -
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 3.535
-     - 3.712
-     - 2.417
+     - 3.829
+     - 4.021
+     - 2.543
    * - ``m_axis_tvalid``
      -
      -
-     - 4.201
-     - 4.412
-     - 2.947
+     - 4.782
+     - 5.024
+     - 2.721
    * - ``s_axil_rdata[0]``
      -
      -
-     - 3.668
-     - 3.852
-     - 2.142
+     - 4.073
+     - 4.279
+     - 2.367
    * - ``scan_out[0]``
      -
      -
-     - 2.985
-     - 3.139
-     - 2.771
+     - 2.939
+     - 3.090
+     - 2.734
 
-.. list-table:: Model against the block at typ_1p20V_25C (ns), run I (commit 329dce0)
+.. list-table:: Model against the block at typ_1p20V_25C (ns), run T (commit ab06ab2)
    :header-rows: 1
 
    * - port
@@ -583,111 +583,111 @@ differs from the block's longest by the same 5%.
      - block longest
      - block shortest
    * - ``s_axis_tvalid``
-     - 0.653
-     - 0.735
+     - 0.562
+     - 0.652
      -
      -
      -
    * - ``s_axis_tdata[11]``
-     - -0.507
-     - -0.421
+     - -0.585
+     - -0.499
      -
      -
      -
    * - ``m_axis_tready``
-     - -0.214
-     - -0.114
+     - -0.184
+     - -0.079
      -
      -
      -
    * - ``s_axil_wdata[31]``
-     - -0.309
-     - -0.232
-     -
-     -
-     -
-   * - ``s_axis_tready``
-     -
-     -
-     - 2.201
-     - 2.311
-     - 1.537
-   * - ``m_axis_tvalid``
-     -
-     -
-     - 2.695
-     - 2.832
-     - 1.850
-   * - ``s_axil_rdata[0]``
-     -
-     -
-     - 2.285
-     - 2.400
-     - 1.352
-   * - ``scan_out[0]``
-     -
-     -
-     - 1.886
-     - 1.984
-     - 1.744
-
-.. list-table:: Model against the block at fast_1p32V_m40C (ns), run I (commit 329dce0)
-   :header-rows: 1
-
-   * - port
-     - model setup
-     - block setup
-     - model clock-to-output
-     - block longest
-     - block shortest
-   * - ``s_axis_tvalid``
-     - 0.361
-     - 0.415
-     -
-     -
-     -
-   * - ``s_axis_tdata[11]``
-     - -0.398
-     - -0.338
-     -
-     -
-     -
-   * - ``m_axis_tready``
      - -0.210
-     - -0.143
-     -
-     -
-     -
-   * - ``s_axil_wdata[31]``
-     - -0.241
-     - -0.189
+     - -0.116
      -
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 1.467
-     - 1.541
-     - 1.063
+     - 2.384
+     - 2.504
+     - 1.605
    * - ``m_axis_tvalid``
      -
      -
-     - 1.847
-     - 1.941
-     - 1.232
+     - 3.058
+     - 3.213
+     - 1.732
    * - ``s_axil_rdata[0]``
      -
      -
-     - 1.517
-     - 1.594
-     - 0.917
+     - 2.551
+     - 2.681
+     - 1.503
    * - ``scan_out[0]``
      -
      -
-     - 1.261
-     - 1.328
-     - 1.178
+     - 1.866
+     - 1.963
+     - 1.731
+
+.. list-table:: Model against the block at fast_1p32V_m40C (ns), run T (commit ab06ab2)
+   :header-rows: 1
+
+   * - port
+     - model setup
+     - block setup
+     - model clock-to-output
+     - block longest
+     - block shortest
+   * - ``s_axis_tvalid``
+     - 0.269
+     - 0.328
+     -
+     -
+     -
+   * - ``s_axis_tdata[11]``
+     - -0.441
+     - -0.382
+     -
+     -
+     -
+   * - ``m_axis_tready``
+     - -0.215
+     - -0.144
+     -
+     -
+     -
+   * - ``s_axil_wdata[31]``
+     - -0.199
+     - -0.136
+     -
+     -
+     -
+   * - ``s_axis_tready``
+     -
+     -
+     - 1.592
+     - 1.672
+     - 1.104
+   * - ``m_axis_tvalid``
+     -
+     -
+     - 2.097
+     - 2.204
+     - 1.175
+   * - ``s_axil_rdata[0]``
+     -
+     -
+     - 1.706
+     - 1.794
+     - 1.033
+   * - ``scan_out[0]``
+     -
+     -
+     - 1.263
+     - 1.329
+     - 1.180
 
 .. end of generated table
 
@@ -793,7 +793,7 @@ on a synchronizer's first stage.
 
 .. generated table: scan
 
-.. list-table:: Scan chains from scan_in to scan_out, run I (commit 329dce0)
+.. list-table:: Scan chains from scan_in to scan_out, run T (commit ab06ab2)
    :header-rows: 1
 
    * - chain
@@ -801,37 +801,37 @@ on a synchronizer's first stage.
      - flops in order, by clock
      - lockup latch after flop
    * - 0
-     - 465
-     - 210 pix_clk, 45 cfg_clk, 210 pix_clk
-     - 210, 255
+     - 478
+     - 213 pix_clk, 51 cfg_clk, 214 pix_clk
+     - 213, 264
    * - 1
-     - 465
-     - 210 pix_clk, 45 cfg_clk, 210 pix_clk
-     - 210, 255
+     - 478
+     - 213 pix_clk, 51 cfg_clk, 214 pix_clk
+     - 213, 264
    * - 2
-     - 464
-     - 209 pix_clk, 45 cfg_clk, 210 pix_clk
-     - 209, 254
+     - 478
+     - 213 pix_clk, 51 cfg_clk, 214 pix_clk
+     - 213, 264
    * - 3
-     - 464
-     - 209 pix_clk, 45 cfg_clk, 210 pix_clk
-     - 209, 254
+     - 478
+     - 213 pix_clk, 51 cfg_clk, 214 pix_clk
+     - 213, 264
    * - 4
-     - 464
-     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
-     - 210, 254
+     - 477
+     - 213 pix_clk, 51 cfg_clk, 213 pix_clk
+     - 213, 264
    * - 5
-     - 464
-     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
-     - 210, 254
+     - 477
+     - 213 pix_clk, 51 cfg_clk, 213 pix_clk
+     - 213, 264
    * - 6
-     - 464
-     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
-     - 210, 254
+     - 477
+     - 213 pix_clk, 50 cfg_clk, 214 pix_clk
+     - 213, 263
    * - 7
-     - 464
-     - 210 pix_clk, 44 cfg_clk, 210 pix_clk
-     - 210, 254
+     - 477
+     - 213 pix_clk, 50 cfg_clk, 214 pix_clk
+     - 213, 263
 
 .. end of generated table
 
@@ -859,7 +859,7 @@ and the chip's drop down to the stripes comes on top of it.
 
 .. generated table: ir
 
-.. list-table:: Static IR drop at 39.4 mW, estimate, run I (commit 329dce0)
+.. list-table:: Static IR drop at 39.5 mW, estimate, run T (commit ab06ab2)
    :header-rows: 1
 
    * - rail
@@ -868,14 +868,14 @@ and the chip's drop down to the stripes comes on top of it.
      - worst point
      - sign-off
    * - ``VSS``
-     - 0.167% (2.00 mV)
+     - 0.064% (0.77 mV)
      - 3%
-     - ``clkbuf_5_14__f_u_chroma.gated_clk`` at (1230, 903) um
+     - ``skew_eco10608`` at (825, 956) um
      - pass
    * - ``VDD``
-     - 0.143% (1.71 mV)
+     - 0.087% (1.05 mV)
      - 3%
-     - ``clkbuf_0_u_chroma.gated_clk`` at (1230, 915) um
+     - ``clkbuf_5_12_0_u_linebuf.u_unit_gate.gated_clk`` at (828, 991) um
      - pass
 
 .. end of generated table

@@ -155,3 +155,72 @@ The repair rounds on the routed database of S5 printed::
     5_5_eco  Repaired: setup 0.409 ns, hold 0.102 ns, slew 2, capacitance 3.
     5_6_eco  Routed: setup 0.379 ns, hold 0.100 ns, slew 2, capacitance 3.
     5_6_eco  Repaired: setup 0.405 ns, hold 0.100 ns, slew 2, capacitance 3.
+
+Run T, the release run
+----------------------
+
+Run T is one uninterrupted ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean clone of ab06ab2, with build linked to an empty folder. It ran
+from 15:30 to 19:37 UTC (4 h 06 min) and ended with ``signoff target: status
+0``. The verdict::
+
+    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``record`` is not applicable because the run renewed ``runs/signoff.csv``.
+DRC with the kit's extra rules found no marker in 8,373 s, and ``faults``
+passed 3 of 3. The project's own scripts passed: the spare check (950 cells
+in 53 clusters, every cell within 140.3 um of each kind), the floorplan and
+chains (8 chains of 477 to 478 flops, port registers at most 139 um from
+their pins), four-state, reset crossings (38 crossing registers, none with
+an asynchronous reset) and the scan shift of 3,820 flops. In the first
+repair round an open trunk net (``trunk_west_tap_net``) was routed again
+from scratch, as the round provides, and the rounds printed::
+
+    5_4_eco  Routed: setup -0.134 ns, hold 0.014 ns, slew 65, capacitance 4.
+    5_4_eco  pix_clk registers from 1.879 to 2.536 ns on extracted parasitics.
+    5_4_eco  255 skew buffers added on the routed tree.
+    5_4_eco  Repaired: setup 0.403 ns, hold 0.100 ns, slew 4, capacitance 3.
+    5_5_eco  Routed: setup 0.254 ns, hold 0.090 ns, slew 18, capacitance 3.
+    5_5_eco  Repaired: setup 0.412 ns, hold 0.100 ns, slew 9, capacitance 3.
+    5_6_eco  Routed: setup 0.410 ns, hold 0.090 ns, slew 9, capacitance 3.
+    5_6_eco  Repaired: setup 0.410 ns, hold 0.100 ns, slew 9, capacitance 3.
+
+The spare stage said that the database gives another plan than the copy of
+S5, as expected after the clock-tree change, and the copy was renewed from
+run T. Sign-off figures against release 1.3 (run R):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (run T)
+     - 1.3 (run R)
+   * - setup, func, slow / typical / fast (ns)
+     - +0.410 / +1.899 / +2.640
+     - +0.421 / +1.938 / +2.688
+   * - hold, fast / typical / slow (ns)
+     - +0.093 / +0.150 / +0.183
+     - +0.101 / +0.171 / +0.280
+   * - ``alias_recursion``, slow (ns)
+     - +0.562
+     - +1.241
+   * - pix_clk skew, own report / sign-off (ns)
+     - 0.488 / 0.545
+     - 0.588 / 0.560
+   * - power, leakage
+     - 39.48 mW, 11.2 uW
+     - 39.61 mW, 11.41 uW
+   * - static IR drop
+     - 0.087%
+     - 0.167%
+   * - cell area (um2)
+     - 630,800
+     - 637,869
+
+The recursion margin fell. The fence holds the recursion's fan-out, to which
+the rounding adds, but the worst path itself (``recursion_v_q[0]`` to
+``recursion_v_q[16]``) is the loop, which did not change, so the cause lies
+in its placement and was not analysed further. It stays positive. ``make views RUN=T`` wrote and checked the views, and
+``make integration-tables`` and ``make spare-check SPARE_DOC=...`` renewed
+the tables of the integration notes from them. The views were not compared
+with release 1.3's, which are not rebuilt here.

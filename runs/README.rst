@@ -332,3 +332,24 @@ is standard-cell area without the six macros (900,614 um2).
      - 0
      - 610,366 (1.0), 624,888 (1.1), 637,869 (1.2, 1.3)
      - :doc:`15_eco3`
+   * - run S, release 1.4 development: new RTL laid out afresh (S1 to S6)
+     - 6e104fd to 59fb593
+     - final database and part of a sign-off
+     - +0.405 (flow, repaired); sign-off not reached
+     - 0
+     - +0.100 (flow)
+     - 34 in S3, 0 from S4
+     - not reached; ``clocks`` failed on one clock pin in S6
+     - not recorded
+     - :doc:`16_release_1_4`
+   * - run T, release 1.4: clean ``make signoff`` of ab06ab2
+     - ab06ab2 (release 1.4)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.410, sign-off
+     - 0
+     - +0.093 at fast
+     - 0
+     - 0
+     - 630,800
+     - :doc:`16_release_1_4`
+

@@ -1,19 +1,19 @@
 name,figure,value
 pennon_hdr,bench_cycles,41649
 pennon_hdr,bench_pixels_per_cycle,1
-pennon_hdr,cell_area_um2,610366
+pennon_hdr,cell_area_um2,630800
 pennon_hdr,core_area_um2,2.70012e+06
 pennon_hdr,die_area_um2,2.79803e+06
-pennon_hdr,excepted_endpoints,2032
+pennon_hdr,excepted_endpoints,2262
 pennon_hdr,exceptions,12
-pennon_hdr,hold_slack_ns,0.098358
+pennon_hdr,hold_slack_ns,0.09314
 pennon_hdr,max_delays_ns,28.695
 pennon_hdr,period_ns,8.695
-pennon_hdr,power_mw,39.3538
-pennon_hdr,setup_slack_ns,0.362525
-pennon_hdr,synth_cells,40888
-pennon_hdr,timed_endpoints,16234
-pennon_hdr,wire_length_um,2.22778e+06
+pennon_hdr,power_mw,39.4762
+pennon_hdr,setup_slack_ns,0.409795
+pennon_hdr,synth_cells,41234
+pennon_hdr,timed_endpoints,16672
+pennon_hdr,wire_length_um,2.27118e+06
 pennon_hdr_eco1,bench_cycles,41649
 pennon_hdr_eco1,bench_pixels_per_cycle,1
 pennon_hdr_eco1,cell_area_um2,624888

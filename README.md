@@ -16,9 +16,11 @@ below them, with the spare clusters among it.
 
 ## Status
 
-Release 1.4 is in progress and **not yet signed off**. It mends three faults
-of release 1.3 and is laid out afresh from its RTL, which now holds the
-functions of releases 1.1 and 1.3 in place:
+Release 1.4 is the current release and is **signed off**. It is commit
+ab06ab2; the commits after it change only documents, figures, run records,
+worst-path excerpts, `runs/signoff.csv` and the release's copy of the spare
+plan. It mends three faults of release 1.3 and is laid out afresh from
+its RTL, which now holds the functions of releases 1.1 and 1.3 in place:
 
 - A start of frame in `WAIT` no longer loads the shadows while an abandoned
   frame's last beats are in the pipeline. A short start of frame that
@@ -38,18 +40,51 @@ sequences of the bench runs `errors` and `random_b`, and the reset-crossing
 check. Sign-off's `faults` check plants each fault again from
 `tests/faults/` and passes 3 of 3. The register map, ports and
 `INFO.REVISION` (2) are 1.3's, but every view of the layout changes
-(`doc/integration.rst`, Changes from release 1.3). The runs are in
+(`doc/integration.rst`, Changes from release 1.3).
+
+Run T was one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+from a clean clone of ab06ab2, with build linked to an empty folder, from
+15:30 to 19:37 UTC (4 h 06 min). It ended with status 0 and
+
+    SIGNOFF PASS pennon_hdr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with the project's own scripts passing: spare check, clock-tree and routed
+timing reports, floorplan and chains, four-state, reset crossings and scan
+shift. `record` is not applicable because the run renewed
+`runs/signoff.csv` for the new layout. The runs are in
 `runs/16_release_1_4.rst`.
 
-What is open: run T, one `make signoff NUM_CORES=8` from a clean clone of
-commit ab06ab2, built the layout (setup +0.410 ns at slow, hold +0.093 ns at
-fast, `alias_recursion` +0.562 ns, `runs/excerpts/1.4`) and its sign-off is
-still running. Of its checks, 27 have passed (LVS among them) and `drc`,
-`faults`, `goals` and `record` have not ended, so release 1.4 has no
-verdict yet. CI passed 7 of 7 in a clean clone of fc0b099 with an empty
-HOME; the commits after it change only documents, figures, run records and
-the release's copy of the spare plan.
+### Release 1.4 targets, against 1.3
 
+| target | limit | 1.4 (run T) | 1.3 (run R) | source |
+|---|---|---|---|---|
+| pix_clk setup | slack 0 or more | +0.410 ns (func, slow); +1.899 typical, +2.640 fast | +0.421 ns | sign-off |
+| hold | 0 ns or more | +0.093 ns (fast), +0.150 (typical), +0.183 (slow) | +0.101, +0.171, +0.280 | sign-off |
+| `alias_recursion` path group, slow | positive slack | +0.562 ns | +1.241 ns | `make routed-timing-report` |
+| skew across pix_clk flops | at most 0.6 ns | 0.488 ns (sign-off's 0.545 ns) | 0.588 ns (0.560 ns) | `make clock-tree-report` |
+| clock insertion, slow | at most 2.7 ns | pix_clk 2.093 to 2.581 ns, cfg_clk 1.968 to 2.186 ns | | `make clock-tree-report` |
+| port-register skew, clock-pin slew | sign-off's bars | 0.359 ns; 55.8 ps | | sign-off |
+| power, leakage; static IR drop | 3% per rail | 39.48 mW, 11.2 uW; 0.087% | 39.61 mW, 11.41 uW; 0.167% | sign-off |
+| DRC, LVS, antenna, routing | clean | 0 markers (8,373 s, extra rules included); clean | clean | sign-off |
+| port registers | within 150 um of their pins | 74 um (`s_axis`), 120 um (`m_axis`), 139 um (`s_axil`) | | `scripts/check_floorplan.py` |
+| scan | 8 chains within one flop, shift passes | 8 chains of 477 to 478, 3,820 flops, shift passes | 3,813 flops | `make scan-sim`, `check_floorplan.py` |
+| spares | every cell within 150 um of each kind | 950 cells in 53 clusters, 69 sets, 2.07% of cell area; farthest 140.3 um (`xor2`) | 952 left of 966 | `make spare-check` |
+| bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100%; 29 of 30 and 18 of 20; lock mutants 14 of 14; faults 3 of 3 | 12 of 12 | sign-off, `make rtl-mutants` |
+| die | 2,048.67 x 1,365.78 um | unchanged | unchanged | sign-off |
+| cell area | | 630,800 um2, 41,234 cells from synthesis | 637,869 um2 | sign-off |
+
+What 1.4 leaves open or weak:
+- The `alias_recursion` margin fell from 1.241 to 0.562 ns at the slow
+  corner, and hold at fast from 0.101 to 0.093 ns.
+- Global routing needs 17 or more extra iterations at the east mouth of
+  row-buffer channel B, with the Metal3 to Metal5 adjustments lowered to
+  0.3, 0.1 and 0.05.
+- The third fault has no cycle-level symptom, so its test is the structural
+  `make reset-crossings`, not a bench run.
+- `INFO.REVISION` stays 2, so software cannot tell 1.4 from 1.3 by reading
+  it.
+- The views were not compared with 1.3's, since 1.3's are not rebuilt here.
+- 1.0's tool notes stand: no density check, no glitch power, static IR drop.
 
 ## Earlier releases
 
