@@ -224,3 +224,14 @@ in its placement and was not analysed further. It stays positive. ``make views R
 ``make integration-tables`` and ``make spare-check SPARE_DOC=...`` renewed
 the tables of the integration notes from them. The views were not compared
 with release 1.3's, which are not rebuilt here.
+
+``signoff run signoff/pennon_hdr.toml -j 8 --release`` then ran in the same
+clone from 19:48 to 19:59 and gave::
+
+    SIGNOFF PASS pennon_hdr: 31 passed; not applicable: frozen, rebuilt, levels
+
+``report.json`` has ``release`` true and an empty ``not_run``, and
+``record`` passed 17 of 17 against the file that run T renewed. Its DRC left
+out the kit's extra rules (over 10,000 cells), which run T ran. CI
+(``.ci/run``) passed 7 of 7 in a clean clone of 1054352 with an empty HOME,
+from 19:52 to 20:03 UTC.

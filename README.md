@@ -51,7 +51,12 @@ from a clean clone of ab06ab2, with build linked to an empty folder, from
 with the project's own scripts passing: spare check, clock-tree and routed
 timing reports, floorplan and chains, four-state, reset crossings and scan
 shift. `record` is not applicable because the run renewed
-`runs/signoff.csv` for the new layout. The runs are in
+`runs/signoff.csv` for the new layout. `signoff run
+signoff/pennon_hdr.toml --release` then ran in the same clone (19:48 to
+19:59) and gave SIGNOFF PASS (31 passed, `record` 17 of 17 against the
+renewed file), with `release` true and nothing left out; its DRC leaves out
+the kit's extra rules, which run T ran. CI passed 7 of 7 in a clean clone of
+1054352 with an empty HOME (19:52 to 20:03). The runs are in
 `runs/16_release_1_4.rst`.
 
 ### Release 1.4 targets, against 1.3
