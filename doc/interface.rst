@@ -175,7 +175,9 @@ beats in ``W`` consecutive cycles.
 ``m_axis_tvalid`` is high for one cycle per beat, whatever ``m_axis_tready``
 does. A beat presented while ``m_axis_tready`` is low is dropped and sets
 ``REFUSED``. While ``m_axis_tvalid`` is low, ``m_axis_tdata``,
-``m_axis_tuser`` and ``m_axis_tlast`` are 0.
+``m_axis_tuser`` and ``m_axis_tlast`` are 0. Unlike AXI4-Stream,
+``m_axis_tvalid`` does not wait for ``m_axis_tready``, so the sink must hold
+``m_axis_tready`` high while frames run.
 
 Configuration slave
 -------------------
@@ -466,9 +468,9 @@ resource, with the bench run (``+test=NAME``) that checks it. Edges are
 ``a2`` and ``e3`` of a reset are those of the table above.
 
 The ``lock`` run opens with the register-map sequence, which also writes
-``PHASE_LEVELS0`` and ``PHASE_LEVELS1`` on the edge that clears ``UPDATE``
-and on the next ``cfg_clk`` edge, and loads them on the ``a2`` edge of a
-``cfg_rst_n``.
+each ``PHASE_LEVELS`` word on the edge that clears ``UPDATE`` and, in a
+separate case, on the next ``cfg_clk`` edge, and loads them on the ``a2``
+edge of a ``cfg_rst_n``.
 
 .. list-table::
    :header-rows: 1

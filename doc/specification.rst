@@ -468,8 +468,9 @@ Throughput
 
 One raw sample per cycle. A 1280 x 960 frame at 30 frames/s sends 2 x 1280 x
 960 = 2,457,600 samples in 3,833,333 cycles of 115 MHz, 64.1% of the cycles.
-Together with the eight-cycle row gaps, 1,928 rows take 2,473,024 cycles, and
-the replay adds 5,208, which leaves 1,355,101 cycles of vertical blanking.
+Together with the 1,919 eight-cycle gaps between them, the 1,920 rows take
+2,472,952 cycles, and the replay adds 5,208, which leaves 1,355,173 cycles of
+vertical blanking.
 
 Alignment buffer
 ----------------
